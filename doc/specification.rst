@@ -1,0 +1,645 @@
+Marialite-RTF specification
+===========================
+
+Marialite-RTF is the runtime join filter that sits beside one scan cluster of
+the data-warehouse accelerator. Every cycle it takes up to one row in each of
+its probe lanes, builds a composite key of up to four columns for the row, and
+passes or rejects the row by a blocked Bloom filter and a min-max range check.
+It also decides from a page's statistics, before the page is decoded, whether
+the page can hold any matching row. The filter is loaded in-band on the
+page-statistics port and broadcast to identical replicas in every lane.
+
+The design has two levels. The partition ``mrtf_lane`` holds one probe lane
+with its own replica of the filter in eight 256x64 SRAMs. The top
+``mrtf_top`` holds ``LANES`` copies of it (``u_lane0`` and up), the
+page-statistics parser, the configuration and broadcast logic, page pruning,
+and the clock, reset and scan entry. Port and register tables are in the
+interface description (*Marialite-RTF interface*). This document gives the
+function, timing, clocking, reset, floorplan, power and scan plan.
+
+Operation
+---------
+
+Rows
+~~~~
+
+A lane receives the columns of its rows on four column ports and one
+selection port. Rows are grouped into groups of up to 64 rows, and a page is
+a run of groups whose first group has ``sel_first`` set. For every group the
+scan cluster sends one selection beat, which carries:
+
+* ``sel_rows``: the number of row positions in the group (1 to 63, and 0
+  for 64). Only the last group of a page can be short.
+* ``sel_mask``: bit ``i`` set when row position ``i`` is selected. Bits at
+  positions ``sel_rows`` and above are ignored.
+* ``sel_dense[K]``: column port ``K`` is dense for this group. A dense
+  column sends exactly ``sel_rows`` beats for the group, one for every row
+  position. A compacted column sends one beat for every selected row only.
+* ``sel_first``: the group starts a page.
+
+Each column beat holds a 64-bit value and a null bit. The lane takes beats
+only from the ports that the key map uses (see `Configuration`_). The ready
+of an unused port stays low.
+
+For every selected row the lane gives exactly one result, in row order, on
+the result port: ``res_pass`` and ``res_offset``, the row's position in its
+page. The offset is 0 for position 0 of the group that has ``sel_first``
+set, counts every row position of every group of the page, selected or not,
+and wraps from 65,535 to 0 on pages longer than 65,536 rows. Unselected row
+positions give no result.
+
+Admission of column beats
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane keeps a count of the beats owed on each used column port. Accepting
+a selection beat adds ``sel_rows`` (64 for 0) to the count of every port that
+the beat marks dense, and the number of selected positions below
+``sel_rows`` to the count of every other used port. A column port is ready
+only while its count, less the beats that it holds, is above zero. A column
+beat is therefore never accepted before the selection beat of its group, so
+neither a slow selection port nor a run of empty groups delays a row whose
+key beats have already been taken.
+
+The lane has no check that a compacted column's beat count agrees with its
+mask. A sender that sends too few or too many beats shifts the rows of that
+column against the others until the next reset.
+
+Alignment
+~~~~~~~~~
+
+Alignment joins the four columns into rows. When any used column of the
+group is dense, alignment walks one row position a cycle, takes one beat
+from every dense column, takes a beat from every compacted column only at a
+selected position, and passes a row only at a selected position. When every
+used column is compacted, alignment takes one selected row a cycle, and a
+group with no selected row costs one cycle. Rows taken per cycle therefore
+count row positions when any column is dense, and selected rows otherwise.
+
+Keys
+~~~~
+
+Key position ``j`` (0 to 3) takes its value and null bit from the column port
+named by ``key_map[j]``. Positions at and above ``key_count`` are unused, and
+their words are zero. Every used key word is normalized by its type to a
+64-bit value whose unsigned order is the order of the type. A null key word
+is zero.
+
+.. list-table:: Key types
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Type
+     - Normalized value of port value ``v``
+   * - 0, 1, 2, 3
+     - INT8, INT16, INT32, INT64
+     - low 8, 16, 32 or 64 bits of ``v`` sign-extended to 64 bits, with
+       bit 63 inverted
+   * - 4, 5, 6, 7
+     - UINT8, UINT16, UINT32, UINT64
+     - low 8, 16, 32 or 64 bits of ``v``, zero-extended
+   * - 8
+     - DATE32 (days)
+     - as INT32
+   * - 9
+     - DECIMAL32 (scaled)
+     - as INT32
+   * - 10
+     - DECIMAL64 (scaled)
+     - as INT64
+   * - 11
+     - TIMESTAMP64
+     - as INT64
+   * - 12
+     - FLOAT32
+     - ``f = v[31:0]``, made canonical, then ``~f`` if ``f[31]`` is set,
+       else ``f`` with bit 31 inverted, zero-extended to 64 bits
+   * - 13
+     - FLOAT64
+     - ``f = v``, made canonical, then ``~f`` if ``f[63]`` is set, else
+       ``f`` with bit 63 inverted
+   * - 14, 15
+     - RAW64
+     - ``v``
+
+A float is made canonical before it is ordered: both zeros become +0 (every
+bit 0), and every NaN (exponent all ones, fraction not zero) becomes the
+positive quiet NaN ``0x7fc00000`` or ``0x7ff8000000000000``. NaN therefore
+orders above every other value, infinity included.
+
+Hash
+~~~~
+
+One fixed 64-bit hash of the four key words ``w0`` to ``w3`` gives the
+Bloom block and the bit positions. It is six add-rotate-xor half rounds on
+four 64-bit words, all arithmetic modulo 2^64 and ``rotl`` a left rotation:
+
+.. code-block:: text
+
+   v0 = w0 ^ 0x736f6d6570736575
+   v1 = w1 ^ 0x646f72616e646f6d
+   v2 = w2 ^ 0x6c7967656e657261
+   v3 = w3 ^ 0x7465646279746573
+
+   half round A:  v0 += v1;  v2 += v3;
+                  v1 = rotl(v1, 13) ^ v0;  v3 = rotl(v3, 16) ^ v2;
+                  v0 = rotl(v0, 32)
+   half round B:  v2 += v1;  v0 += v3;
+                  v1 = rotl(v1, 17) ^ v2;  v3 = rotl(v3, 21) ^ v0;
+                  v2 = rotl(v2, 32)
+
+   A, B, A, B, A, B
+   h = v0 ^ v1 ^ v2 ^ v3
+
+In each half round the two additions use the values from before the half
+round, and each xor uses the sum just formed. The key is hashed whatever its
+key count, with unused and null words at zero.
+
+Bloom probe
+~~~~~~~~~~~
+
+The filter has 512 blocks of 256 bits. The block index is ``h[8:0]``. Bit 8
+selects the group (0 or 1) and ``h[7:0]`` is the address in the group's four
+SRAMs. Block bit ``p`` (0 to 255) is bit ``p[5:0]`` of the word at that
+address in SRAM ``4*group + p[7:6]``.
+
+With ``k`` bits per key (4 to 8), ``a = h[23:16]`` and ``b = h[31:24] | 1``,
+the bit positions are ``(a + i*b) mod 256`` for ``i`` from 0 to ``k-1``. As
+``b`` is odd, the ``k`` positions are distinct. The probe hits when every one
+of the ``k`` bits is set in the block. The filter's builder sets the same
+bits for every key of the build side, with the same rules for unused and
+null words.
+
+Min-max check
+~~~~~~~~~~~~~
+
+Each used key position ``j`` has a summary of the build side: ``min[j]`` and
+``max[j]`` (normalized), ``has_value[j]`` (the build side holds a non-null
+value in this column) and ``has_null[j]``. A key is accepted when:
+
+* it is not null, ``has_value[j]`` is set, and ``min[j] <= key <= max[j]``
+  in unsigned order; or
+* it is null, the join is null-aware, and ``has_null[j]`` is set.
+
+A null key in a join that is not null-aware is never accepted.
+
+Row decision
+~~~~~~~~~~~~
+
+While the filter is valid, a row passes when the Bloom probe hits and every
+used key position is accepted. While the filter is not valid, every row
+passes. The filter-valid bit that decides a row is the one seen when the row
+leaves alignment, so a row never mixes an old and a new configuration (see
+`Configuration changes against rows in flight`_).
+
+Page pruning
+~~~~~~~~~~~~
+
+A page-statistics packet gives, for every used key position ``j``, the
+page's minimum and maximum of that column (in the column's own type), its row
+count and its null count. The top normalizes the minimum and maximum as the
+lanes normalize keys, and finds for each position:
+
+* ``value_possible = null_count < row_count and has_value[j] and
+  page_min <= max[j] and page_max >= min[j]``
+* ``null_possible = null_count > 0 and null_aware and has_null[j]``
+
+The page is skipped (``skip_page`` = 1) when the filter is valid and at least
+one used position has neither. Otherwise it is kept. A page whose row count
+is zero is skipped while the filter is valid. A position whose three beats
+did not all arrive before ``pstat_last`` counts as possible.
+
+Every statistics packet gives exactly one decision on the skip port, in
+packet order.
+
+Configuration
+~~~~~~~~~~~~~
+
+Packets on the page-statistics port are framed by ``pstat_last`` on their
+last beat. The first beat is a header whose bits 63 to 60 give the packet
+type. The formats are in *Marialite-RTF interface*. In brief:
+
+* A configuration packet (type 2) carries the key count, bits per key, the
+  null-aware flag, the key types and the key map, and then the summaries of
+  the used positions as raw column values. It clears the filter-valid bit at
+  its header, before any of its settings is changed.
+* A load packet (type 3) carries a first block index and then the blocks, four
+  64-bit beats a block, slice 0 first. Blocks follow each other in index
+  order, modulo 512.
+* An enable packet (type 4) sets the filter-valid bit.
+* A statistics packet (type 1) asks for a page decision.
+* A packet of any other type is taken and has no effect.
+
+The top keeps the global settings, normalizes the summaries with its two
+normalization units, and broadcasts register writes and block beats to every
+lane on the ``cfg_`` bus, one beat a cycle, in packet order. Each lane
+assembles a block from its four beats and writes it to the two SRAM groups'
+single ports (see `Block writes`_).
+
+A load may run with the filter valid. Each block then changes atomically,
+since all four SRAMs of its group are written in one cycle, and a row sees
+either the whole old block or the whole new one.
+
+Block writes
+~~~~~~~~~~~~
+
+A lane holds assembled blocks in a write buffer of three entries. A block is
+written in the first cycle in which the row at the probe stage reads the
+other group or no row is there. When a block has waited four cycles without
+such a cycle, alignment inserts one empty cycle, which reaches the probe
+stage five cycles later and lets the block be written. A block is therefore
+written at most 12 cycles after its last beat reaches the lane, even when
+every row reads the same group, and blocks arriving at the full rate of one
+every four cycles never fill the buffer. The enable write takes effect in the
+lane only when every earlier block has been written.
+
+Configuration changes against rows in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted in cycles of ``clk`` at the top's ports, with ``c`` the cycle in
+which a packet's last beat is accepted and ``r`` the cycle in which a row's
+last key-column beat is accepted:
+
+* Rows with ``r <= c`` are decided with the state from before the packet.
+* Rows with ``r >= c + 24`` are decided with the state after it: the
+  configuration, each block of a load, or the filter-valid bit.
+* Rows in between see either.
+* Statistics packets are decided in packet order with the state left by every
+  earlier packet.
+
+The configuration packet clears the filter-valid bit first, so while
+settings and summaries change every row passes and every page is kept. A
+row therefore never sees a filter that is valid but incomplete. The
+software that loads the filter must send a configuration packet, the load
+packets and then the enable packet.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Without back-pressure on the result port, a row's result is presented on
+``res_valid`` nine cycles after the cycle in which its last key-column beat
+is accepted. The bound that the scan cluster relies on is 14 cycles.
+
+Without back-pressure on the skip port, a page's decision is presented on
+``skip_valid`` five cycles after the cycle in which the last beat of its
+statistics packet is accepted. The bound is 6 cycles.
+
+With every port offered a beat every cycle and ``res_ready`` high, every lane
+takes one row a cycle. Block loads at the full rate reduce that only when
+rows keep reading the group being written.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+A lane's results wait in a result FIFO of 16 entries. Alignment passes a row
+only while the FIFO has a free entry for it and for every row in flight, so
+the pipeline never stalls and the SRAM read is never held. With ``res_ready``
+low the lane stops taking rows after the FIFO is full. The skip port has a
+FIFO of 4 decisions in the same way, and the page-statistics port stops at a
+statistics packet's header while it has no free entry.
+
+Pipeline
+--------
+
+Cycles count from 0, the cycle in which a row's last key-column beat is
+accepted.
+
+.. list-table:: Lane pipeline
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - ``lane_ingress``
+     - skid buffer on each column port and on the selection port, owed-beat
+       counts, registered ready
+   * - 1
+     - ``lane_align``
+     - walks the selection mask, joins the columns into a row with its nulls
+       and offset, inserts write cycles, holds result credits
+   * - 2
+     - ``lane_keys``
+     - key map, four ``key_normalize``, null and unused words zeroed
+   * - 3 to 5
+     - ``lane_hash``
+     - two half rounds a cycle
+   * - 3 to 4
+     - ``lane_minmax``
+     - range and null checks, one bit a position
+   * - 6
+     - ``lane_bloom``
+     - block address to the SRAMs, 256-bit mask, write buffer
+   * - 7
+     - ``lane_bloom``
+     - slice compares beside each SRAM, group select
+   * - 8
+     - ``lane_result``
+     - row decision into the result FIFO
+   * - 9
+     - ``lane_result``
+     - result port register
+
+.. list-table:: Top pipeline for a statistics packet
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - ``top_pstat``
+     - last beat accepted into the skid buffer
+   * - 1
+     - ``top_pstat``
+     - beat parsed, position and field decoded
+   * - 2
+     - ``top_prune``
+     - minimum and maximum normalized
+   * - 3
+     - ``top_prune``
+     - compared with the summaries
+   * - 4
+     - ``top_prune``
+     - page decision into the skip FIFO
+   * - 5
+     - ``top_prune``
+     - skip port register
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Mode
+   * - ``core_clk``
+     - ``clk``
+     - 937.5 ps (8,533 MT/s over 8)
+     - ``func``
+   * - ``scan_clk``
+     - ``scan_clk`` at the top, ``clk`` at the partition
+     - 10 ns
+     - ``shift``
+
+Both clocks enter on the west edge. In the top a clock mux behind the
+``clock_mux`` wrapper selects ``scan_clk`` when ``scan_mode`` is 1, and its
+output clocks the top and every partition. The two clocks are never active
+together, and each mode times one of them: ``func`` holds ``scan_mode`` and
+``scan_en`` at 0, ``shift`` holds both at 1. Every register of both levels is
+on the rising edge of this one clock, so there is no clock-domain crossing
+other than the reset input.
+
+Clock gates stand behind the ``clock_gate`` wrapper (an ASAP7 ICG cell whose
+test enable is ``scan_en``). They gate the configuration and summary
+registers, the write buffer entries and the wide pipeline registers of the
+lane.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous at the top. It is synchronized by
+two stages behind the ``reset_sync`` wrapper and registered once more for
+each lane, so every partition sees a synchronous reset on its own ``rst_n``.
+Only control state is reset: valid bits, counters, state, credits, the
+filter-valid bit and the key settings. Data registers, summaries and the
+SRAMs are not. Inside each level every ``ready`` register is reset by the
+incoming reset or its copy one cycle later, and the rest by the later copy, so
+a port never accepts a transfer while the logic behind it is in reset, at
+entry or at release.
+
+The minimum reset is ``rst_n`` low for 4 cycles of ``clk``. A shorter pulse
+may be missed. There is one clock domain, so this reset is the only one.
+
+.. list-table:: Ports around a reset (cycles of ``clk`` at the top)
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Interval
+     - Behaviour
+   * - Up to 3 cycles after ``rst_n`` falls
+     - Ports run as before. Beats accepted here, and every row or packet in
+       flight, may be lost.
+   * - From 4 cycles after ``rst_n`` falls until 3 cycles after it rises
+     - Every ``ready`` and ``valid`` output is low.
+   * - 3 to 8 cycles after ``rst_n`` rises
+     - Each ``ready`` rises. A beat offered in the first cycle after the
+       reset is accepted when ``ready`` rises and handled normally.
+
+After a reset the filter is not valid, the key settings are their reset
+values (four key positions, key ``j`` from column port ``j``, type RAW64, 8
+bits per key, not null-aware), every row passes and every page is kept until
+the next enable packet. A reset in the middle of a load leaves the SRAMs with
+some old and some new blocks, which the filter-valid bit hides.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Every wide interface enters on the south
+edge, and each lane stands directly above its own pins, so no lane's wires
+cross another's.
+
+South edge pin order
+~~~~~~~~~~~~~~~~~~~~
+
+From west to east: lane 0 to lane ``LANES-1``, then the page-statistics and
+skip ports. Within a lane: column ports 0 to 3, the selection port, the result
+port. Within a port: ``valid``, the data bits from 0 up, the remaining
+inputs, then ``ready``. A lane has 364 south pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins in order
+     - Count
+   * - Column K (0 to 3)
+     - ``valid``, ``data[0..63]``, ``null``, ``ready``
+     - 4 x 67
+   * - Selection
+     - ``valid``, ``mask[0..63]``, ``dense[0..3]``, ``rows[0..5]``,
+       ``first``, ``ready``
+     - 77
+   * - Result
+     - ``valid``, ``pass``, ``offset[0..15]``, ``ready``
+     - 19
+
+The page-statistics port (``pstat_valid``, ``pstat_data[0..63]``,
+``pstat_last``, ``pstat_ready``) and the skip port (``skip_valid``,
+``skip_page``, ``skip_ready``) follow east of the last lane. ``clk``,
+``scan_clk``, ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in`` and
+``scan_out`` are on the west edge.
+
+Derived sizes
+~~~~~~~~~~~~~
+
+With eight lanes the south edge holds 8 x 364 + 70 = 2,982 signal pins. At a
+pitch of 0.172 um (the M5 track pitch of 0.144 um does not leave room for the
+pins' spacing on every track) a lane's pins span 62.6 um. A column of the
+floorplan is two lanes wide, 125.2 um, and holds one partition of 113.2 um
+and one channel of 12 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - Partition
+     - 113.2 um wide, height from the 52% utilization at RTL freeze
+     - one lane
+   * - Channels
+     - 12 um
+     - broadcast trunk and taps, clock, reset and scan, repeaters
+   * - South strip
+     - 6 um
+     - port buffers
+   * - Front row, east end
+     - about 75 um wide
+     - top logic above the page-statistics and skip pins
+   * - Back row, west end
+     - about 50 um wide
+     - clock mux, reset synchronizer, scan entry
+
+The front row holds lanes 0, 2, 4 and 6 from the west edge. The back row holds
+lanes 1, 3, 5 and 7, shifted east by one lane span (62.6 um), so that each
+back-row lane's pins lie under the east half of the front partition beside
+it. Those signals rise to M7 over the front partition and enter the back
+partition's south edge from the channel between the rows. The die is a
+rectangle of 2.2:1 with the long side south. The floorplan script derives the
+outline from ``LANES``, the partition outline and that aspect.
+
+Inside the partition the lane pins occupy the west part of the south edge in
+the order above (on M5). ``cfg_``, ``clk``, ``rst_n``, ``scan_en`` and the
+scan pins are on the east edge (on M4 and M6), reached from the channel east
+of every partition. The eight SRAMs stand in the north-east, group 0 and group
+1 in two rows, with their pin edges facing the probe logic. Ingress,
+alignment, keys and hash lie between the lane pins and the SRAMs.
+
+Partition utilization is the standard-cell area (with taps, without fill or
+decap) over the core area less the SRAMs, measured after placement with scan
+flops and before the clock tree. The target is 52%.
+
+Layers
+~~~~~~
+
+Partition signals use M1 to M6 and the top's M1 to M7. M8 and M9 carry power
+only.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers. Setup is
+timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip variation
+and 28 ps (setup) and 8 ps (hold) of uncertainty. Every port is driven by
+``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
+
+.. list-table:: Top budgets (mode ``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - Column and selection inputs
+     - 0 to 420 ps
+     -
+   * - Column and selection ``ready``
+     -
+     - 0 to 420 ps
+   * - Result valid, pass, offset
+     -
+     - 0 to 375 ps
+   * - Result ``ready``
+     - 0 to 470 ps
+     -
+   * - Page-statistics data, valid, last
+     - 0 to 470 ps
+     -
+   * - Page-statistics ``ready``
+     -
+     - 0 to 420 ps
+   * - Skip valid and page
+     -
+     - 0 to 420 ps
+   * - Skip ``ready``
+     - 0 to 470 ps
+     -
+
+The lane ports of the top pass through one port buffer and the wire to the
+partition, with no register. The partition's budgets are the top's plus an
+allowance of 80 ps for that path: a port buffer of about 15 ps, and up to
+270 um of M7 with repeaters (the back row) at about 25 ps per 100 um.
+
+.. list-table:: Partition budgets (mode ``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``col*`` and ``sel*`` inputs
+     - 0 to 500 ps
+     -
+   * - ``col*_ready``, ``sel_ready``
+     -
+     - 0 to 500 ps
+   * - ``res_valid``, ``res_pass``, ``res_offset``
+     -
+     - 0 to 455 ps
+   * - ``res_ready``
+     - 0 to 550 ps
+     -
+   * - ``cfg_*``, ``rst_n``
+     - 0 to 400 ps
+     -
+
+The ``cfg_`` bus and the lane resets leave registers in the top's channels,
+so 400 ps covers a register's clock-to-output and the channel wire. In
+``shift`` the scan inputs and outputs are given 2 ns of the 10 ns period at
+both levels.
+
+Cells and thresholds
+~~~~~~~~~~~~~~~~~~~~
+
+Flops and the clock tree are LVT. Synthesis and every repair bar every xp33
+cell and every SLVT flop, so that the kit update that bans them needs no
+logic change. RVT and SLVT cells are used where slack allows or demands, and
+SLVT is at most 35% of the instances at each level.
+
+Memories
+--------
+
+Each lane has eight ``fakeram_256x64`` macros of the ASAP7 platform behind the
+``bloom_sram`` wrapper. The macro has a typical view only (0.218 ns clock to
+output, 0.05 ns setup and hold), so every SRAM timing figure is an estimate.
+Only the addressed group is enabled, and the output of a memory that is not
+enabled is unknown, so the group select never uses it. The project's
+simulation model of the macro writes plainly (the platform's model ORs the
+new word into the old) and gives X on its output when it is not enabled.
+
+Power
+-----
+
+The partition grid has M1 and M2 rails, and M5 and M6 straps, and its supply
+pins are on M6. The SRAMs' M4 supply stripes are crossed by M5 straps. The
+top has M8 and M9 straps over the die, which reach the partitions' M6
+through stacked vias between the M7 signal tracks. The static drop limit of
+3% is shared as 2.0% for the top and 1.0% for the partition. The partition is
+fed at the points where the top's vias land on its M6 straps. The top is fed
+at its M9 straps where the chip's bumps connect them. Every SRAM draws at
+least 2.0 mW in the drop analysis.
+
+Scan
+----
+
+Every flop is a scan flop (ASAP7 ``SDFH``, which has only an inverted output,
+so each chain inverts at every stage). Flops are swapped after the
+floorplan and stitched by location after the first global placement. Each
+partition has eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) and the
+top four. At the top, lane ``L``'s chains use ``scan_in[8L+7:8L]`` and the
+top's own chains ``scan_in[8*LANES+3:8*LANES]``, so no chain crosses a level.
+No chain ends on a synchronizer's first stage. In ``shift`` every clock gate
+is open through its test enable.
