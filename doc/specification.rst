@@ -38,8 +38,10 @@ scan cluster sends one selection beat, which carries:
 * ``sel_first``: the group starts a page.
 
 Each column beat holds a 64-bit value and a null bit. The lane takes beats
-only from the ports that the key map uses (see `Configuration`_). The ready
-of an unused port stays low.
+only from the ports that the key map uses (see `Configuration`_), and the
+ready of an unused port stays low. The set of used ports is taken with each
+selection beat, so a port that a new key map drops still takes the beats
+that groups accepted before the change owe it.
 
 For every selected row the lane gives exactly one result, in row order, on
 the result port: ``res_pass`` and ``res_offset``, the row's position in its
@@ -244,14 +246,16 @@ Block writes
 ~~~~~~~~~~~~
 
 A lane holds assembled blocks in a write buffer of three entries. A block is
-written in the first cycle in which the row at the probe stage reads the
-other group or no row is there. When a block has waited four cycles without
+written in the first cycle in which the row at the probe stage (cycle 6 of
+the pipeline) reads the other group or no row is there. When a block has waited four cycles without
 such a cycle, alignment inserts one empty cycle, which reaches the probe
 stage five cycles later and lets the block be written. A block is therefore
 written at most 12 cycles after its last beat reaches the lane, even when
-every row reads the same group, and blocks arriving at the full rate of one
-every four cycles never fill the buffer. The enable write takes effect in the
-lane only when every earlier block has been written.
+every row reads the same group. The enable write takes effect in the
+lane only when every earlier block has been written. A configuration write of
+``CONTROL`` = 0 cancels an enable that is still waiting. The cfg bus carries
+at most one beat a cycle, so blocks arrive at most one every four cycles, and
+the buffer cannot overflow.
 
 Configuration changes against rows in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,7 +295,8 @@ rows keep reading the group being written.
 Back-pressure
 ~~~~~~~~~~~~~
 
-A lane's results wait in a result FIFO of 16 entries. Alignment passes a row
+A lane's results wait in a result FIFO of 16 entries, the result port's
+register among them. Alignment passes a row
 only while the FIFO has a free entry for it and for every row in flight, so
 the pipeline never stalls and the SRAM read is never held. With ``res_ready``
 low the lane stops taking rows after the FIFO is full. The skip port has a
@@ -330,13 +335,14 @@ accepted.
      - range and null checks, one bit a position
    * - 6
      - ``lane_bloom``
-     - block address to the SRAMs, 256-bit mask, write buffer
+     - block address into the SRAM address registers, write buffer
    * - 7
      - ``lane_bloom``
-     - slice compares beside each SRAM, group select
+     - SRAM read, 256-bit mask registered
    * - 8
-     - ``lane_result``
-     - row decision into the result FIFO
+     - ``lane_bloom``, ``lane_result``
+     - slice compares beside each SRAM, group select, row decision into the
+       result FIFO
    * - 9
      - ``lane_result``
      - result port register
