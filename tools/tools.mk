@@ -1,0 +1,64 @@
+# Tools of the flow
+
+THREADS      ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+SYNTH        = gatesyn
+PNR          = laypnr
+SIM          = poppy
+EQUIV        = eqcheck
+VIEWER       = openroad
+
+LANE_BUILD   = build/flow/mrtf_lane
+LANE_RTL     = rtl/mrtf_lane.v rtl/lane_config.v rtl/lane_ingress.v rtl/lane_align.v \
+               rtl/lane_keys.v rtl/key_normalize.v rtl/lane_hash.v rtl/lane_minmax.v \
+               rtl/lane_bloom.v rtl/lane_result.v rtl/skid_buffer.v rtl/bloom_sram.v rtl/clock_gate.v
+
+# synthesis of the lane
+SYNTH_LANE   = ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) $(SYNTH) --run-record $(LANE_BUILD)/synth/run.json \
+               tools/synth/mrtf_lane.tcl $(LANE_BUILD)/synth.v $(LANE_BUILD)/synth $(LANE_RTL)
+
+# layout stages, each run from the project's root: $(PNR_LANE) flow/lane_STAGE.tcl
+LANE_STAGES  = floorplan scan_swap global_place scan_stitch place
+PNR_ENV      = LANE_BUILD=$(LANE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
+PNR_LANE     = $(PNR_ENV) $(PNR) -threads $(THREADS) -no_splash -exit
+
+# placed timing by mode: LANE_MODE=func or shift
+REPORT_LANE  = LANE_STAGE=5_place $(PNR_LANE) flow/lane_report.tcl
+
+# picture of the placed DEF
+VIEW_LANE    = QT_QPA_PLATFORM=offscreen $(PNR_ENV) $(VIEWER) -no_splash -exit flow/lane_picture.tcl
+
+# equivalence with the RTL, scan_en held at 0 and the scan outputs taken off both sides
+EQUIV_DIR    = $(LANE_BUILD)/eqcheck
+REF_LANE     = $(SYNTH) ref --top mrtf_lane --lib $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+               --lib $(ASAP7_LIB_DIR)/fakeram_256x64.lib --remove-port scan_out \
+               --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/ref.v $(LANE_RTL)
+# $(call NETLIST_LANE,SOURCE,NAME): SOURCE is synth.v or a stage's .odb
+NETLIST_LANE = LANE_NETLIST_FROM=$(1) LANE_NETLIST_TO=$(EQUIV_DIR)/$(2)/net.v $(PNR_LANE) flow/lane_netlist.tcl
+EQUIV_LIBS   = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 \
+               AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,'$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group).lib.gz',)) \
+               '$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib', '$(ASAP7_LIB_DIR)/fakeram_256x64.lib'
+# The RTL's one x, a read of the result FIFO past its 15 entries, may take any value (dont_care).
+define EQUIV_JOB
+input_paths:
+  - ['eqcheck/ref/ref.v', 'eqcheck/ref/ref.v.boxes']
+  - ['eqcheck/$(1)/net.v', 'eqcheck/ref/ref.v.boxes']
+verilog_design1_top: 'mrtf_lane'
+verilog_design2_top: 'mrtf_lane'
+liberty_files: [$(strip $(EQUIV_LIBS))]
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+hints: ['synth/stages']
+threads: $(THREADS)
+budget_wall_s: 900
+report_json: 'eqcheck/$(1)/report.json'
+log_file: 'eqcheck/$(1)/eqcheck.log'
+endef
+# $(call EQUIV_LANE,NAME) after $(file >$(EQUIV_DIR)/NAME.yaml,$(call EQUIV_JOB,NAME)).
+# eqcheck refuses a path through the build link, so it runs in the real folder.
+EQUIV_LANE   = cd $$(realpath $(LANE_BUILD)) && $(EQUIV) --config eqcheck/$(1).yaml
