@@ -1,0 +1,80 @@
+# mrtf_lane layout setup
+
+set design mrtf_lane
+set build_dir $::env(LANE_BUILD)
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set_thread_count 4
+
+# read the libraries
+# Setup is repaired at SS and hold at SS and FF. Flops and clock gates come from the LVT
+# sequential library alone, and the SRAM's typical view stands in at both corners.
+# The SRAM's view is read again under another library name for the fast corner, because
+# a second library of the same name is not taken.
+file mkdir $build_dir/lib
+set sram_fast $build_dir/lib/fakeram_256x64_fast.lib
+if {![file exists $sram_fast]} {
+    set source [open $lib_dir/fakeram_256x64.lib]
+    set text [read $source]
+    close $source
+    set copy [open $sram_fast w]
+    puts -nonewline $copy [regsub {library\s*\(\s*fakeram_256x64\s*\)} $text {library(fakeram_256x64_fast)}]
+    close $copy
+}
+
+define_corners slow fast
+foreach corner {slow fast} pvt {SS FF} sram [list $lib_dir/fakeram_256x64.lib $sram_fast] {
+    foreach tag {LVT RVT SLVT} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${tag}_${pvt}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${tag}_${pvt}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${tag}_${pvt}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${tag}_${pvt}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_LVT_${pvt}_nldm_220123.lib
+    read_liberty -corner $corner $sram
+}
+
+# bar cells
+# Synthesis bars these too. SLVT and RVT flops are absent, since only the LVT sequential
+# library is read.
+set barred_cells {*xp33_ASAP7_75t_* DFFHQx4_ASAP7_75t_*}
+
+proc read_physical {} {
+    global lef_dir
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach tag {L R SL} {
+        read_lef $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    read_lef $lef_dir/fakeram_256x64.lef
+}
+
+proc set_layout_rc {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    # Estimate clock wires on M5 (19 ohm/um) rather than the platform's 51 ohm/um,
+    # because the tree will be routed there.
+    set_wire_rc -clock -layer M5
+}
+
+proc stage_file {name extension} {
+    global build_dir
+    file mkdir $build_dir/$name
+    return $build_dir/$name/$name.$extension
+}
+
+proc open_stage {name} {
+    global barred_cells
+    read_db [stage_file $name odb]
+    read_sdc constraints/mrtf_lane_flow.sdc
+    set_layout_rc
+    set_routing_layers -signal M2-M6 -clock M4-M6
+    set_dont_use $barred_cells
+}
+
+proc save_stage {name} {
+    # Connect the supplies of cells that this stage added or swapped.
+    global_connect
+    write_db [stage_file $name odb]
+    puts "saved [stage_file $name odb]"
+}

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+# Each step runs even when an earlier one failed, so that one run shows every
+# miss. The last line counts the steps.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    echo "=== $name"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($(( $(date +%s) - start )) s)"
+        tail -5 "build/ci/$name.log"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL $name ($(( $(date +%s) - start )) s)"
+        tail -40 "build/ci/$name.log"
+    fi
+}
+
+# model and generated cases
+step model make model
+step cases bash -c 'make cases && git diff --exit-code --stat tests/cases'
+
+# sign-off of the sources: lock, design, bench, coverage and mutants
+step signoff_lane signoff run signoff/mrtf_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane
+step signoff_top signoff run signoff/mrtf_top.toml --only lock,design,bench --out build/ci/signoff_top
+
+# partition flow through placement, its checks and equivalence
+step lane_place make lane-place
+step lane_checks make lane-checks
+step lane_equiv make lane-equiv
+step early_lane make early-lane
+
+# top flow through placement
+step top_place make top-place
+step early_top make early-top
+
+# floorplan and scan targets
+step floorplan make check-floorplan
+
+echo "ci failures:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
