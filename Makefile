@@ -14,14 +14,14 @@ LANE_DEF := $(LANE_BUILD)/5_place/5_place.def
 TOP_DEF := $(TOP_BUILD)/7_place.def
 
 .PHONY: all help model cases bench mutants \
-	lane-synth lane-place lane-checks lane-reports lane-picture lane-equiv \
+	lane-synth lane-place lane-checks lane-checks-run lane-reports lane-picture lane-equiv \
 	top-views top-synth top-place top-reports top-picture \
 	early early-lane early-top check-floorplan ci clean
 
 all: lane-place top-place
 
 help:
-	@echo "targets: model cases bench mutants lane-synth lane-place lane-checks lane-reports lane-picture"
+	@echo "targets: model cases bench mutants lane-synth lane-place lane-checks lane-checks-run lane-reports lane-picture"
 	@echo "         lane-equiv top-views top-synth top-place top-reports top-picture early check-floorplan ci"
 
 # reference model and generated test cases
@@ -59,6 +59,10 @@ lane-place: lane-synth
 
 # partition: constraints, macros and supplies of the placed database
 lane-checks: lane-place
+	$(MAKE) -s lane-checks-run
+	scripts/test_lane_checks.sh
+
+lane-checks-run:
 	LANE_STAGE=5_place $(PNR_LANE) flow/lane_checks.tcl > $(LANE_BUILD)/checks.log 2>&1 \
 		|| { grep '^check' $(LANE_BUILD)/checks.log; exit 1; }
 	grep '^check\|^lane checks' $(LANE_BUILD)/checks.log

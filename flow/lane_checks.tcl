@@ -1,6 +1,7 @@
 # mrtf_lane placement checks
 source flow/lane_setup.tcl
 set stage [expr {[info exists ::env(LANE_STAGE)] ? $::env(LANE_STAGE) : "3_global_place"}]
+set check_sdc [expr {[info exists ::env(LANE_CHECK_SDC)] ? $::env(LANE_CHECK_SDC) : "constraints/mrtf_lane_flow.sdc"}]
 set failures 0
 
 proc fail {message} {
@@ -15,7 +16,9 @@ proc fail {message} {
 read_db [stage_file $stage odb]
 set sdc_log $build_dir/checks/read_sdc.log
 file mkdir $build_dir/checks
-tee -file $sdc_log -quiet {read_sdc constraints/mrtf_lane_flow.sdc}
+if {[catch {tee -file $sdc_log -quiet [list read_sdc $check_sdc]} message]} {
+    fail "read_sdc stopped: $message"
+}
 set source [open $sdc_log]
 set sdc_text [read $source]
 close $source
@@ -28,6 +31,8 @@ if {$unmatched} {
 }
 
 # find unconstrained endpoints
+# check_setup finds unclocked registers and loops. A port without a delay is found by
+# its worst path, whose slack is infinite when nothing constrains it.
 set setup_log $build_dir/checks/check_setup.log
 tee -file $setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops}
 set source [open $setup_log]
@@ -39,6 +44,26 @@ if {$setup_text ne ""} {
     puts $setup_text
 } else {
     puts "check: PASS check_setup is clean"
+}
+set open_ports {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name eq "clk"} continue
+    if {[get_property $port direction] eq "input"} {
+        set paths [find_timing_paths -unconstrained -from $port]
+    } else {
+        set paths [find_timing_paths -unconstrained -to $port]
+    }
+    foreach path $paths {
+        if {[get_property $path slack] eq "INF"} {
+            lappend open_ports $name
+        }
+    }
+}
+if {[llength $open_ports]} {
+    fail "[llength $open_ports] ports have an unconstrained path: [lrange $open_ports 0 9]"
+} else {
+    puts "check: PASS every port path is constrained"
 }
 
 # check the macros

@@ -124,10 +124,11 @@ proc lane_pin_x {master name index} {
 set lane_pin_names [lane_pin_order ""]
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set layer [expr {$lane % 2 ? "M7" : "M5"}]
+    set width [expr {$lane % 2 ? 0.032 : 0.024}]
     set index 0
     foreach name $lane_pin_names {
         set x [expr {$lane * $lane_span + [lane_pin_x $lane_master $name $index]}]
-        place_pin -pin_name lane${lane}_$name -layer $layer -location [list $x 0.1]
+        place_pin -pin_name lane${lane}_$name -layer $layer -location [list $x 0] -pin_size [list $width 0.240]
         incr index
     }
 }
@@ -137,7 +138,7 @@ set stat_pins {pstat_valid}
 for {set bit 0} {$bit < 64} {incr bit} { lappend stat_pins "pstat_data\[$bit\]" }
 lappend stat_pins pstat_last pstat_ready skip_valid skip_page skip_ready
 foreach name $stat_pins {
-    place_pin -pin_name $name -layer M5 -location [list [expr {$x0 + ($index + 0.5) * $pin_pitch}] 0.1]
+    place_pin -pin_name $name -layer M5 -location [list [expr {$x0 + ($index + 0.5) * $pin_pitch}] 0] -pin_size {0.024 0.240}
     incr index
 }
 
@@ -151,7 +152,7 @@ set west_low [expr {$back_y + 2.0}]
 set west_step [snap_down [expr {($die_height - 2.0 - $west_low) / [llength $west_pins]}] 0.192]
 set index 0
 foreach name $west_pins {
-    place_pin -pin_name $name -layer M4 -location [list 0.1 [expr {$west_low + $index * $west_step}]]
+    place_pin -pin_name $name -layer M4 -location [list 0 [expr {$west_low + $index * $west_step}]] -pin_size {0.240 0.024}
     incr index
 }
 

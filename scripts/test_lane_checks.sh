@@ -1,0 +1,26 @@
+#!/usr/bin/env bash
+# Self-test of the placement checks
+
+# The checks must pass on the flow's constraints and fail on each bad input in
+# tests/cases/lane_checks, naming the check that caught it.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+expect() {
+    local sdc=$1 outcome=$2 words=$3
+    local log=build/flow/mrtf_lane/checks/selftest_$(basename "$sdc" .sdc).log
+    if LANE_CHECK_SDC=$sdc make -s lane-checks-run > "$log" 2>&1; then result=pass; else result=fail; fi
+    if [ "$result" = "$outcome" ] && grep -q "$words" "$log"; then
+        passed=$((passed + 1))
+        echo "self-test $(basename "$sdc"): $result as expected"
+    else
+        failed=$((failed + 1))
+        echo "self-test $(basename "$sdc"): $result, expected $outcome with '$words'"
+    fi
+}
+expect constraints/mrtf_lane_flow.sdc pass "lane checks at 5_place: 0 failed"
+expect tests/cases/lane_checks/unmatched.sdc fail "FAIL read_sdc printed"
+expect tests/cases/lane_checks/unconstrained.sdc fail "ports have an unconstrained path"
+echo "lane checks self-test: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
