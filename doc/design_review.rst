@@ -43,7 +43,7 @@ covers it. Bench runs are named by their ``+test`` plusarg in
      - medium
      - The top normalizes the page minimum and maximum with two
        ``key_normalize`` units, and normalizes the summaries the same way.
-       The decision leaves in cycle 5 of 6.
+       The decision leaves in cycle 4, within the bound of 6.
      - bench ``prune``: statistics straddling zero for signed integers,
        dates, decimals and floats with -0 and NaN
    * - R4

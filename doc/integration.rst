@@ -23,7 +23,7 @@ Connecting the block
   count, and rows of that lane stay misaligned until the next reset.
 * Results come in row order for every selected row. With ``res_ready`` held
   high a row's result arrives nine cycles after its last key beat, and a
-  page decision five cycles after its last statistics beat.
+  page decision four cycles after its last statistics beat.
 
 Pins
 ----

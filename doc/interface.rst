@@ -317,7 +317,7 @@ Where requests meet
        reaches the lane, by an inserted empty cycle if need be.
    * - Block write and a probe of the same block
      - Rows whose last key beat is accepted at or before the load packet's
-       last beat see the old block, and rows 24 or more cycles later the new
+       first beat see the old block, and rows 24 or more cycles later the new
        one. In between the order is free, but a row sees one whole block.
    * - Two writes to one block in one load
      - The later one stands.

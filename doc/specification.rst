@@ -204,7 +204,8 @@ lanes normalize keys, and finds for each position:
 
 * ``value_possible = null_count < row_count and has_value[j] and
   page_min <= max[j] and page_max >= min[j]``
-* ``null_possible = null_count > 0 and null_aware and has_null[j]``
+* ``null_possible = 0 < null_count and 0 < row_count and null_aware and
+  has_null[j]``
 
 The page is skipped (``skip_page`` = 1) when the filter is valid and at least
 one used position has neither. Otherwise it is kept. A page whose row count
@@ -264,7 +265,8 @@ Counted in cycles of ``clk`` at the top's ports, with ``c`` the cycle in
 which a packet's last beat is accepted and ``r`` the cycle in which a row's
 last key-column beat is accepted:
 
-* Rows with ``r <= c`` are decided with the state from before the packet.
+* Rows with ``r <= h``, where ``h`` is the cycle in which the packet's first
+  beat is accepted, are decided with the state from before the packet.
 * Rows with ``r >= c + 24`` are decided with the state after it: the
   configuration, each block of a load, or the filter-valid bit.
 * Rows in between see either.
@@ -285,7 +287,7 @@ Without back-pressure on the result port, a row's result is presented on
 is accepted. The bound that the scan cluster relies on is 14 cycles.
 
 Without back-pressure on the skip port, a page's decision is presented on
-``skip_valid`` five cycles after the cycle in which the last beat of its
+``skip_valid`` four cycles after the cycle in which the last beat of its
 statistics packet is accepted. The bound is 6 cycles.
 
 With every port offered a beat every cycle and ``res_ready`` high, every lane
@@ -362,16 +364,13 @@ accepted.
      - beat parsed, position and field decoded
    * - 2
      - ``top_prune``
-     - minimum and maximum normalized
+     - minimum and maximum normalized, summary selected, operands registered
    * - 3
      - ``top_prune``
-     - compared with the summaries
+     - compared with the summaries, positions collected
    * - 4
      - ``top_prune``
-     - page decision into the skip FIFO
-   * - 5
-     - ``top_prune``
-     - skip port register
+     - page decision in the skip port register
 
 Clocks
 ------
@@ -421,20 +420,26 @@ entry or at release.
 The minimum reset is ``rst_n`` low for 4 cycles of ``clk``. A shorter pulse
 may be missed. There is one clock domain, so this reset is the only one.
 
+Cycles are counted as in the pipeline tables: cycle 0 is the cycle that ends
+with the first rising edge of ``clk`` at which ``rst_n`` is seen at its new
+level.
+
 .. list-table:: Ports around a reset (cycles of ``clk`` at the top)
    :header-rows: 1
    :widths: 35 65
 
    * - Interval
      - Behaviour
-   * - Up to 3 cycles after ``rst_n`` falls
+   * - Cycles 0 to 3 after ``rst_n`` falls
      - Ports run as before. Beats accepted here, and every row or packet in
        flight, may be lost.
-   * - From 4 cycles after ``rst_n`` falls until 3 cycles after it rises
+   * - From cycle 4 after ``rst_n`` falls to cycle 2 after it rises
      - Every ``ready`` and ``valid`` output is low.
-   * - 3 to 8 cycles after ``rst_n`` rises
-     - Each ``ready`` rises. A beat offered in the first cycle after the
-       reset is accepted when ``ready`` rises and handled normally.
+   * - Cycles 3 to 8 after ``rst_n`` rises
+     - ``sel_ready`` and ``pstat_ready`` rise, and each column port's
+       ``ready`` rises once a selection beat owes it beats. A beat offered in
+       the first cycle after the reset is accepted when ``ready`` rises and
+       handled normally.
 
 After a reset the filter is not valid, the key settings are their reset
 values (four key positions, key ``j`` from column port ``j``, type RAW64, 8
@@ -483,9 +488,11 @@ The page-statistics port (``pstat_valid``, ``pstat_data[0..63]``,
 Derived sizes
 ~~~~~~~~~~~~~
 
-With eight lanes the south edge holds 8 x 364 + 70 = 2,982 signal pins. At a
-pitch of 0.172 um (the M5 track pitch of 0.144 um does not leave room for the
-pins' spacing on every track) a lane's pins span 62.6 um. A column of the
+With eight lanes the south edge holds 8 x 364 + 70 = 2,982 signal pins. Their
+slots are 0.172 um apart, so a lane's pins span 62.6 um. Each pin stands on
+the M5 track (0.048 um pitch) nearest its slot, since the router takes no pin
+off its track, so neighbouring pins are three or four tracks apart (0.144 or
+0.192 um). A column of the
 floorplan is two lanes wide, 125.2 um, and holds one partition of 113.2 um
 and one channel of 12 um.
 
