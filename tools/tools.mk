@@ -62,3 +62,28 @@ endef
 # $(call EQUIV_LANE,NAME) after $(file >$(EQUIV_DIR)/NAME.yaml,$(call EQUIV_JOB,NAME)).
 # eqcheck refuses a path through the build link, so it runs in the real folder.
 EQUIV_LANE   = cd $$(realpath $(LANE_BUILD)) && $(EQUIV) --config eqcheck/$(1).yaml
+
+# ---------------------------------------------------------------------------
+# Partition back end: clock tree to sign-off
+# ---------------------------------------------------------------------------
+
+# clock tree, routing and final stage, each run as $(PNR_BACK) flow/lane_STAGE.tcl for cts, route and final
+# tools/lane_hooks.tcl holds the router's own commands that these stages call
+PNR_BACK     = LANE_HOOKS=tools/lane_hooks.tcl $(PNR_LANE)
+
+# GDS merge of the final DEF with the cells' GDS
+GDS_TOOL     = klayout
+GDS_LANE     = $(GDS_TOOL) -zz -rd def_file=$(LANE_BUILD)/8_final/8_final.def -rd gds_file=$(LANE_BUILD)/final.gds \
+               -rd platform_dir=$(PLATFORM_DIR) -r flow/lane_gds.py
+
+# partition views from the final database, one corner a session: CORNER=SS $(VIEWS_LANE)
+LANE_CORNERS = SS TT FF
+VIEWS_LANE   = LANE_VIEW_DIR=$(LANE_BUILD)/views $(PNR_BACK) flow/lane_views.tcl
+
+# picture of the routed DEF
+VIEW_LANE_ROUTED = QT_QPA_PLATFORM=offscreen LANE_PICTURE=doc/images/mrtf_lane.png $(PNR_ENV) \
+               $(VIEWER) -no_splash -exit flow/lane_final_picture.tcl
+
+# sign-off of the partition
+SIGNOFF      = signoff
+SIGNOFF_LANE = $(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane.toml --out build/signoff/mrtf_lane
