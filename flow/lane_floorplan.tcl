@@ -71,13 +71,35 @@ for {set bit 0} {$bit < 6} {incr bit} { lappend south_pins "sel_rows\[$bit\]" }
 lappend south_pins sel_first sel_ready res_valid res_pass
 for {set bit 0} {$bit < 16} {incr bit} { lappend south_pins "res_offset\[$bit\]" }
 lappend south_pins res_ready
+# Each pin goes to the M5 track nearest its slot and lies wholly inside the die, because
+# the router takes neither a pin off its track nor one across the die's edge. The pins
+# are 0.12 um deep, so that the M5 straps above them still reach the first rail.
 set pin_pitch 0.172
+set m5_offset 0.012
+set m5_pitch 0.048
 set x [expr {$pin_pitch / 2}]
 foreach pin $south_pins {
-    place_pin -pin_name $pin -layer M5 -location [list $x 0] -pin_size {0.024 0.240}
+    set track_x [expr {$m5_offset + round(($x - $m5_offset) / $m5_pitch) * $m5_pitch}]
+    place_pin -pin_name $pin -layer M5 -location [list $track_x 0.060] -pin_size {0.024 0.120}
     set x [expr {$x + $pin_pitch}]
 }
-puts "floorplan: [llength $south_pins] south pins end at [format %.2f $x] um"
+puts "floorplan: [llength $south_pins] south pins end at [format %.3f $track_x] um"
+
+# shorten the first row
+# Under the south pins the M5 straps stop short of the ground rail at the die's edge, so
+# the first row starts east of the pins, and no cell there hangs on that rail alone.
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] != 0} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    set first [expr {int(ceil(($track_x + 0.4) * $dbu / $step))}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set count [expr {[$row getSiteCount] - $first}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [expr {$first * $step}] 0 $orient HORIZONTAL $count $step
+    puts [format "floorplan: first row starts at %.3f um" [expr {double($first * $step) / $dbu}]]
+}
 
 # place the east pins
 # The channel ports sit on M4 south of the SRAMs, cfg_ first, then clock, reset and scan.
@@ -86,9 +108,10 @@ for {set bit 0} {$bit < 11} {incr bit} { lappend east_pins "cfg_addr\[$bit\]" }
 for {set bit 0} {$bit < 64} {incr bit} { lappend east_pins "cfg_data\[$bit\]" }
 lappend east_pins rst_n clk scan_en
 for {set chain 0} {$chain < 8} {incr chain} { lappend east_pins "scan_in\[$chain\]" "scan_out\[$chain\]" }
-set y 1.0
+# The pins stand on every fourth M4 track, from the track at 1.020 um.
+set y 1.020
 foreach pin $east_pins {
-    place_pin -pin_name $pin -layer M4 -location [list $core_width $y] -pin_size {0.240 0.024}
+    place_pin -pin_name $pin -layer M4 -location [list [expr {$core_width - 0.120}] $y] -pin_size {0.240 0.024}
     set y [expr {$y + 0.192}]
 }
 puts "floorplan: [llength $east_pins] east pins end at [format %.2f $y] um"

@@ -174,7 +174,9 @@ proc check_pin_edges {} {
     return "$count signal pins reach the die edge"
 }
 
-# Check the order and pitch of a group of south pins, returning their centres.
+# Check the order and slots of a group of south pins, returning their centres.
+# Slots are a pitch apart, and each pin stands on the M5 track nearest its slot,
+# so it may lie up to half a track (24 nm) off the slot.
 proc pin_run {names pitch} {
     set xs [lmap name $names {lindex [pin_shape $name] 1}]
     for {set index 1} {$index < [llength $names]} {incr index} {
@@ -184,10 +186,12 @@ proc pin_run {names pitch} {
             error "[lindex $names $index] at [um $x] um is not east of [lindex $names [expr {$index - 1}]] at [um $last_x] um"
         }
     }
-    for {set index 1} {$index < [llength $names]} {incr index} {
-        set step [expr {[lindex $xs $index] - [lindex $xs [expr {$index - 1}]]}]
-        if {abs($step - $pitch) > 1} {
-            error "[lindex $names $index] is [um $step] um from [lindex $names [expr {$index - 1}]], not [um $pitch]"
+    set offsets [lsort -real [lmap x $xs index [lsearch -all $xs *] {expr {$x - $index * $pitch}}]]
+    set base [lindex $offsets [expr {[llength $offsets] / 2}]]
+    for {set index 0} {$index < [llength $names]} {incr index} {
+        set slot [expr {$base + $index * $pitch}]
+        if {abs([lindex $xs $index] - $slot) > 25} {
+            error "[lindex $names $index] at [um [lindex $xs $index]] um is off its slot at [um $slot] um"
         }
     }
     return $xs
@@ -519,7 +523,7 @@ if {$level eq "lane"} {
             lassign [pin_shape [$bterm getName]] layer x y x0 y0
             if {$y0 <= [$die yMin]} { error "[$bterm getName] is on the south edge among the lane pins" }
         }
-        format "364 on M5 from %s to %s um, pitch 0.172" [um [lindex $xs 0]] [um [lindex $xs end]]
+        format "364 on M5 from %s to %s um, slots 0.172 apart" [um [lindex $xs 0]] [um [lindex $xs end]]
     }
 
     check east_pins {
@@ -690,8 +694,8 @@ if {$level eq "lane"} {
         if {[lindex $xs 0] <= $last} { error "pstat_valid does not follow the last lane" }
         lappend all {*}$names
         edge_pins $all south {}
-        lassign [same_layer_spacing $all 172] layers closest
-        format "%d pins from %s to %s um, pitch 0.172 in each group, %s um apart on one layer (%s)" \
+        lassign [same_layer_spacing $all 144] layers closest
+        format "%d pins from %s to %s um, slots 0.172 apart in each group, %s um apart on one layer (%s)" \
             [llength $all] [um $first] [um [lindex $xs end]] [um $closest] [join [lsort $layers] ,]
     }
 
