@@ -61,3 +61,13 @@ named in its record.
      - not run
      - 1,764 (movable)
      - `top placement <003-top-placement.rst>`_
+   * - 4
+     - lane
+     - routed, GDS, sign-off
+     - +27.3 (sign-off)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0 (sign-off passed)
+     - 3,542
+     - `partition routing <004-lane-route.rst>`_
