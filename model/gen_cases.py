@@ -18,7 +18,7 @@ F_SETUP_START, F_SETUP_COUNT, F_CONC_START, F_CONC_COUNT, F_CONC_DELAY = range(5
 F_SKIP_START, F_SKIP_COUNT, F_USED, F_RESET_AT, F_RESET_LEN = range(5, 10)
 F_COL_GAP, F_SEL_GAP, F_PST_GAP, F_RES_STALL, F_SKIP_STALL = range(10, 15)
 F_SEL_DELAY, F_FLAGS, F_WIN_START, F_WIN_LEN, F_LOAD_FIRST, F_LOAD_LAST = range(15, 21)
-F_SETTLE = 21
+F_SETTLE, F_RATE_MIN = 21, 22
 
 FLAG_WINDOW = 1
 FLAG_LOAD_RATE = 2
@@ -284,7 +284,7 @@ class Case:
 
     def segment(self, setup=(), conc=(), traffic=None, conc_delay=0, reset_at=0, reset_len=4,
                 forget="conc", col_gap=0, sel_gap=0, pst_gap=0, res_stall=0, skip_stall=0,
-                sel_delay=0, flags=0, window=(0, 0), settle=SETTLE):
+                sel_delay=0, flags=0, window=(0, 0), rate_min=0, settle=SETTLE):
         setup, conc = list(setup), list(conc)
         fields = [0] * SEG_WORDS
         skip_start = len(self.skip)
@@ -315,6 +315,7 @@ class Case:
         fields[F_SEL_DELAY] = sel_delay
         fields[F_FLAGS] = flags
         fields[F_WIN_START], fields[F_WIN_LEN] = window
+        fields[F_RATE_MIN] = rate_min
         if ref:
             fields[F_LOAD_FIRST], fields[F_LOAD_LAST] = ref
         fields[F_SETTLE] = settle
@@ -417,7 +418,7 @@ def open_stats(rng, count, positions=4):
 def run_workload(seed):
     case = Case("workload", seed)
     rng = case.rng
-    design = Design(rng, 3, 8, 0, [3, 8, 13, 0], [0, 1, 2, 0], first=480, nblocks=64, nbuild=120,
+    design = Design(rng, 4, 8, 0, [3, 8, 13, 6], [0, 1, 2, 3], first=480, nblocks=64, nbuild=120,
                     null_rate=0.02)
     case.segment(setup=design.packets())
     stats = stats_run(case, design, case.state, 120)
@@ -428,7 +429,7 @@ def run_workload(seed):
         pick = case.picker(states, design.row)
         return [make_lane(rng, [1216], pick, used, mode, density=0.97 if mode == "compact" else 0.55)
                 for mode in modes]
-    case.segment(conc=stats, traffic=traffic, flags=FLAG_WINDOW, window=(100, 1000))
+    case.segment(conc=stats, traffic=traffic, flags=FLAG_WINDOW, window=(100, 1000), rate_min=990)
     return case
 
 
@@ -464,7 +465,9 @@ def run_loads(seed):
         pick = case.picker(states, rows)
         used = states[0].keys.used_ports()
         return [make_lane(rng, [420], pick, used, "dense", density=0.8) for _ in range(LANES)]
-    case.segment(conc=[reload], traffic=mixed, conc_delay=60, flags=FLAG_LOAD_RATE)
+    # Each block costs a lane at most one empty cycle, so rows keep three cycles in four. The
+    # floor of 0.72 allows for the two beats of a skid buffer over the 64 cycles of a short load.
+    case.segment(conc=[reload], traffic=mixed, conc_delay=60, flags=FLAG_LOAD_RATE, rate_min=720)
 
     # group 0 read every cycle while group 0 blocks change from empty to full
     empty = m.load_packet(0, [0] * 16)
@@ -481,7 +484,8 @@ def run_loads(seed):
                     return values, nulls
         pick = case.picker(states, row)
         return [make_lane(rng, [360], pick, used, "dense", full_mask=True) for _ in range(LANES)]
-    case.segment(setup=[empty], conc=[full], traffic=group0, conc_delay=40, flags=FLAG_GROUP0_RATE)
+    case.segment(setup=[empty], conc=[full], traffic=group0, conc_delay=40, flags=FLAG_GROUP0_RATE,
+                 rate_min=720)
 
     # enable right behind a group-0 load: a row that saw the enable before the last block
     # was written would read an empty block and fail
@@ -496,6 +500,27 @@ def run_loads(seed):
         return [make_lane(rng, [260], row, used, "dense", full_mask=True) for _ in range(LANES)]
     config = design.packets()[0]
     case.segment(setup=[config, empty], conc=[full, m.enable_packet()], traffic=group0_pass, conc_delay=30)
+
+    # Every row hits the last block of the load, which waits behind the rows when the enable
+    # arrives. A lane that took the enable before writing it would fail rows that see the filter
+    # valid over the empty block.
+    late = Design(rng, 2, 8, 0, [2, 7, 0, 0], [1, 3, 0, 0], first=15, nblocks=1, nbuild=24, clip=0.0)
+
+    def late_rows(case, states):
+        used = states[0].keys.used_ports()
+        return [make_lane(rng, [200], late.copy_row, used, "dense", full_mask=True) for _ in range(LANES)]
+    short = m.load_packet(14, [(1 << 256) - 1] * 2)
+    case.segment(setup=[late.packets()[0], empty], conc=[short, m.enable_packet()], traffic=late_rows,
+                 conc_delay=30)
+    case.segment(setup=[late.packets()[0], empty], conc=[full, m.enable_packet()], traffic=late_rows,
+                 conc_delay=30, pst_gap=60)
+
+    # A configuration packet right behind the enable clears it while the lanes still hold the
+    # last blocks of the load. The last block is left empty, so a lane that set the filter valid
+    # afterwards would fail the rows from then on.
+    most = m.load_packet(0, [(1 << 256) - 1] * 15)
+    case.segment(setup=[late.packets()[0], empty], conc=[most, m.enable_packet(), late.packets()[0]],
+                 traffic=late_rows, conc_delay=30)
     return case
 
 
@@ -608,7 +633,36 @@ def run_nulls(seed):
         case.segment(setup=design.packets())
         case.segment(conc=stats_run(case, design, case.state, 15),
                      traffic=lambda c, s: lanes_of(c, s, design, [150], density=0.6))
+    distinct_flags(case, 448)
     return case
+
+
+def distinct_flags(case, first):
+    """Four key positions, each with summary flags unlike those of the last other position written.
+
+    The ranges take every value and the blocks are full, so rows pass or fail on the flags alone.
+    """
+    rng = case.rng
+    keys_word = m.Keys.encode(4, 8, 1, [14] * 4, [0, 1, 2, 3])
+    flags = [(1, 0), (1, 0), (0, 1), (1, 1)]
+    summaries = [(0, m.MASK64, has_value, has_null) for has_value, has_null in flags]
+    case.segment(setup=[m.config_packet(keys_word, summaries), m.load_packet(first, [(1 << 256) - 1] * 64),
+                        m.enable_packet()])
+    null_rates = [0.3, 0.3, 0.8, 0.3]
+
+    def row():
+        values = [rng.getrandbits(64) for _ in range(4)]
+        return values, [int(rng.random() < rate) for rate in null_rates]
+
+    stats = []
+    for _ in range(12):
+        body = []
+        for _ in range(4):
+            rows = rng.choice([0, 10, 10, 10])
+            body.append((rng.getrandbits(64), m.MASK64, rows, rng.choice([0, rows // 2, rows])))
+        stats.append(m.stats_packet(body))
+    case.segment(conc=stats, traffic=lambda c, s: [make_lane(rng, [200], c.picker(s, row), 0xF, "mixed", 0.6)
+                                                   for _ in range(LANES)])
 
 
 def run_keys(seed):
@@ -653,7 +707,91 @@ def run_keys(seed):
         case.segment(setup=design.packets())
         case.segment(traffic=lambda c, s: lanes_of(c, s, design, [90], density=0.8, kinds=(0.6, 0.2, 0.2)))
     near_miss(case, 224)
+    float_edges(case, 160)
+    cut_configs(case, 96)
     return case
+
+
+def float_edges(case, first):
+    """Float keys one bit away from zero and from the NaN and infinity patterns.
+
+    The build side holds every value of the pool at every key position, and every row is a row
+    of the build side, so a key normalized the wrong way sends its row to another block, where it
+    misses. Lane 0 takes every build row and the other lanes a sample of them.
+    """
+    rng = case.rng
+    f32_pool = ([1 << b for b in range(31)] + [0x7F800000 | 1 << b for b in range(23)]
+                + [(0xFF ^ 1 << b) << 23 | 1 for b in range(8)])
+    f64_pool = ([1 << b for b in range(63)] + [0x7FF0000000000000 | 1 << b for b in range(52)]
+                + [(0x7FF ^ 1 << b) << 52 | 1 for b in range(11)])
+    ranges = {12: (0xFF800000, 0x7FC00000), 13: (0xFFF0000000000000, 0x7FF8000000000000)}
+    for n, (code, pool) in enumerate(((12, f32_pool), (13, f64_pool))):
+        start = first + 64 * n
+        keys_word = m.Keys.encode(4, 8, 0, [code] * 4, [0, 1, 2, 3])
+        probe = m.Filter()
+        probe.keys = m.Keys(keys_word)
+
+        # find a row for every value at every position whose block is one of the 64 loaded
+        build = []
+        for position in range(4):
+            for value in pool:
+                while True:
+                    values = [rng.choice(pool) for _ in range(4)]
+                    values[position] = value
+                    index, _ = probe.build_bits(values, [0] * 4)
+                    if (index - start) % m.BLOCKS < 64:
+                        build.append((values, [0] * 4))
+                        break
+        bits = m.build_filter(keys_word, build)
+        blocks = [bits.get((start + i) % m.BLOCKS, 0) for i in range(64)]
+        low, high = ranges[code]
+        config = m.config_packet(keys_word, [(low, high, 1, 0)] * 4)
+        case.segment(setup=[config, m.load_packet(start, blocks), m.enable_packet()])
+
+        def lanes(case, states):
+            lanes = []
+            for lane in range(LANES):
+                rows = build[:] if lane == 0 else rng.sample(build, 96)
+                rng.shuffle(rows)
+                source = iter(rows)
+                lanes.append(make_lane(rng, [len(rows)], lambda: next(source), 0xF, "mixed", full_mask=True))
+            return lanes
+        case.segment(traffic=lanes)
+
+
+def cut_configs(case, first):
+    """Configurations cut after the flags of position 1 and of position 2, each straight before an
+    enable packet.
+
+    The positions cut off keep the minimum of the configuration before, which lies below the new
+    minimum of the positions written. Rows and pages on keys between the two tell the old minimum
+    from a copy of a new one. The enable header waits in the port's skid buffer while the last
+    flags beat writes its three registers.
+    """
+    rng = case.rng
+    keys_word = m.Keys.encode(4, 8, 0, [14] * 4, [0, 1, 2, 3])
+    low, high = 1 << 62, 3 << 62
+    before = m.config_packet(keys_word, [(low, m.MASK64, 1, 0)] * 4)
+    after = m.config_packet(keys_word, [(high, m.MASK64, 1, 0)] * 4)
+    case.segment(setup=[before, m.load_packet(first, [(1 << 256) - 1] * 64), m.enable_packet()])
+
+    def key(written):
+        if written:
+            return rng.randrange(high, 1 << 64) if rng.random() < 0.75 else rng.randrange(low, high)
+        return rng.choice([rng.randrange(high, 1 << 64), rng.randrange(low, high), rng.getrandbits(62)])
+
+    for cut in (2, 3):
+        case.segment(setup=[before, m.enable_packet(), after[:1 + 3 * cut], m.enable_packet()])
+
+        def row():
+            return [key(p < cut) for p in range(4)], [0] * 4
+
+        stats = []
+        for _ in range(40):
+            values = [key(p < cut) for p in range(4)]
+            stats.append(m.stats_packet([(value, value, 10, 0) for value in values]))
+        case.segment(conc=stats, traffic=lambda c, s: [make_lane(rng, [200], c.picker(s, row), 0xF, "mixed", 0.6)
+                                                       for _ in range(LANES)])
 
 
 def near_miss(case, first):

@@ -27,6 +27,7 @@ module mrtf_tb;
   localparam int F_RESET_AT = 8, F_RESET_LEN = 9, F_COL_GAP = 10, F_SEL_GAP = 11, F_PST_GAP = 12;
   localparam int F_RES_STALL = 13, F_SKIP_STALL = 14, F_SEL_DELAY = 15, F_FLAGS = 16;
   localparam int F_WIN_START = 17, F_WIN_LEN = 18, F_LOAD_FIRST = 19, F_LOAD_LAST = 20, F_SETTLE = 21;
+  localparam int F_RATE_MIN = 22;
 
   localparam int FLAG_WINDOW = 1, FLAG_LOAD_RATE = 2, FLAG_GROUP0_RATE = 4;
 
@@ -263,6 +264,7 @@ module mrtf_tb;
   int cd_rowid [PORTS];
   bit cd_pace [PORTS];
   bit cd_done [PORTS];
+  int owed [PORTS];
 
   // row bookkeeping
   int row_beats [RES_MAX];
@@ -352,11 +354,11 @@ module mrtf_tb;
     return {high, low};
   endfunction
 
-  // Cycle n after an event starts at edge E + n, where E is the first edge that sees it, and its
-  // values are sampled at edge E + n + 1. The window runs from cycle 4 after the fall up to,
-  // but not into, cycle 3 after the rise, in which ready may rise.
+  // Cycle 0 ends with the first edge E that sees rst_n at its new level, so the outputs of cycle
+  // n are those sampled at edge E + n. The window also takes in cycle 3 after the rise, one more
+  // than the specification asks, since the design's ready outputs rise later.
   function automatic bit in_reset_window(int e);
-    return rst_fall > 0 && e >= rst_fall + 5 && (rst_rise < 0 || e <= rst_rise + 3);
+    return rst_fall > 0 && e >= rst_fall + 4 && (rst_rise < 0 || e <= rst_rise + 3);
   endfunction
 
   function automatic bit near_reset(int e);
@@ -430,6 +432,7 @@ module mrtf_tb;
         cd_pos[d] = 0;
         cd_row[d] = 0;
         cd_done[d] = !used[p];
+        owed[d] = 0;
       end
       for (int r = l_res_start[l]; r < l_res_end[l]; r++) begin
         row_beats[r] = 0;
@@ -474,6 +477,7 @@ module mrtf_tb;
           fail($sformatf("lane %0d column %0d took a beat of group %0d before its selection beat",
                          l, d % 4, cd_beat_grp[d] - l_sel_start[l]));
         end
+        owed[d]--;
         if (cd_rowid[d] >= 0) begin
           row_beats[cd_rowid[d]]++;
           if (e > row_edge[cd_rowid[d]])
@@ -500,8 +504,24 @@ module mrtf_tb;
   endtask
 
   task automatic take_selections(int e);
+    // check that no column is ready without a beat owed by an accepted selection beat
+    if (started && !near_reset(e))
+      for (int d = 0; d < PORTS; d++)
+        if (used[d % 4] && s_col_ready[d] === 1'b1 && owed[d] <= 0)
+          fail($sformatf("lane %0d column %0d is ready with no beat owed", d / 4, d % 4));
+
     for (int l = 0; l < LANES; l++)
       if (s_sel_valid[l] && s_sel_ready[l]) begin
+        logic [74:0] g = sel_mem[sd_ptr[l]];
+        int n = group_rows(g);
+        int selected = 0;
+
+        // add the beats that the group owes each used port
+        for (int i = 0; i < n; i++)
+          selected += g[i];
+        for (int p = 0; p < 4; p++)
+          if (used[p])
+            owed[4 * l + p] += g[64 + p] ? n : selected;
         last_progress = e;
         sd_accepted[l] = sd_ptr[l] + 1;
         sd_ptr[l]++;
@@ -600,6 +620,9 @@ module mrtf_tb;
             fail($sformatf("lane %0d row %0d offset %0d: pass %0d expected, %0d seen (%s, last key beat at %0d)",
                            l, row, want[15:0], expect_pass, s_res_pass[l],
                            switch_mode ? how_switch : how_fixed, r));
+          if (either && s_res_pass[l] !== old_pass && s_res_pass[l] !== new_pass)
+            fail($sformatf("lane %0d row %0d offset %0d: pass %0d (old) or %0d (new) expected, %0d seen (%s, last key beat at %0d)",
+                           l, row, want[15:0], old_pass, new_pass, s_res_pass[l], how_switch, r));
           if (!backpressure && r >= 0) begin
             int latency = res_first[l] - r;
             if (latency > row_latency_max)
@@ -672,13 +695,13 @@ module mrtf_tb;
     if (!in_reset_window(e) && first_rise >= 0 && e > first_rise + 3
         && $isunknown({s_col_ready, s_sel_ready, s_res_valid, s_pstat_ready, s_skip_valid}))
       fail("a ready or valid output is unknown");
-    if (rst_rise >= 0 && e > rst_rise + 3 && e <= rst_rise + 9) begin
+    if (rst_rise >= 0 && e > rst_rise + 3 && e <= rst_rise + 8) begin
       if (s_pstat_ready === 1'b1)
         rst_ready_seen_pstat = 1'b1;
       for (int l = 0; l < LANES; l++)
         if (s_sel_ready[l] === 1'b1)
           rst_ready_seen_sel[l] = 1'b1;
-      if (e == rst_rise + 9) begin
+      if (e == rst_rise + 8) begin
         if (!rst_ready_seen_pstat)
           fail("pstat_ready did not rise within 8 cycles after reset release");
         if (rst_ready_seen_sel != '1)
@@ -712,6 +735,13 @@ module mrtf_tb;
       lane_rate = real'(pace_window[lowest]) / real'(seg_f[F_WIN_LEN]);
       lane_rate_done = 1'b1;
       $display("rows per cycle over %0d cycles, lowest lane %0d: %0.3f", seg_f[F_WIN_LEN], lowest, lane_rate);
+
+      // check every lane against the floor, in thousandths of a row a cycle
+      for (int l = 0; l < LANES; l++)
+        if (pace_window[l] * 1000 < seg_f[F_RATE_MIN] * seg_f[F_WIN_LEN])
+          fail($sformatf("lane %0d took %0d rows in %0d cycles at full rate, below %0d.%03d a cycle",
+                         l, pace_window[l], seg_f[F_WIN_LEN], seg_f[F_RATE_MIN] / 1000,
+                         seg_f[F_RATE_MIN] % 1000));
     end
     if (seg_f[F_FLAGS] & (FLAG_LOAD_RATE | FLAG_GROUP0_RATE)) begin
       int first = pst_edge[seg_f[F_LOAD_FIRST]];
@@ -723,6 +753,12 @@ module mrtf_tb;
           lowest = l;
       rate = last > first ? real'(pace_load[lowest]) / real'(last - first) : 0.0;
       $display("rows per cycle during a load of %0d cycles, lowest lane %0d: %0.3f", last - first, lowest, rate);
+
+      // check every lane against the floor during the load
+      for (int l = 0; l < LANES; l++)
+        if (pace_load[l] * 1000 < seg_f[F_RATE_MIN] * (last - first))
+          fail($sformatf("lane %0d took %0d rows in the %0d cycles of a load, below %0d.%03d a cycle",
+                         l, pace_load[l], last - first, seg_f[F_RATE_MIN] / 1000, seg_f[F_RATE_MIN] % 1000));
       if (seg_f[F_FLAGS] & FLAG_LOAD_RATE) begin
         load_rate = rate;
         load_rate_done = 1'b1;
