@@ -7,7 +7,7 @@ through it and reported the faults that they could show. A second reading of
 the plan and the requirements added cases S1 to S4. Each row gives the
 failing case, its severity, the fix, and the bench run or flow run that
 covers it. Bench runs are named by their ``+test`` plusarg in
-*Marialite-RTF verification*.
+*Marialite-RTF testbench*.
 
 .. list-table::
    :header-rows: 1

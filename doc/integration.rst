@@ -22,7 +22,7 @@ Connecting the block
   selected row on a compacted column. The lane does not detect a wrong
   count, and rows of that lane stay misaligned until the next reset.
 * Results come in row order for every selected row. With ``res_ready`` held
-  high a row's result arrives nine cycles after its last key beat, and a
+  high a row's result arrives eight to ten cycles after its last key beat, and a
   page decision four cycles after its last statistics beat.
 
 Pins

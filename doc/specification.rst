@@ -283,8 +283,9 @@ Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Without back-pressure on the result port, a row's result is presented on
-``res_valid`` nine cycles after the cycle in which its last key-column beat
-is accepted. The bound that the scan cluster relies on is 14 cycles.
+``res_valid`` eight to ten cycles after the cycle in which its last
+key-column beat is accepted: eight in steady traffic, and up to ten for a row
+that waits behind a group boundary in alignment. The bound that the scan cluster relies on is 14 cycles.
 
 Without back-pressure on the skip port, a page's decision is presented on
 ``skip_valid`` four cycles after the cycle in which the last beat of its
