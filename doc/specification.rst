@@ -657,3 +657,11 @@ top four. At the top, lane ``L``'s chains use ``scan_in[8L+7:8L]`` and the
 top's own chains ``scan_in[8*LANES+3:8*LANES]``, so no chain crosses a level.
 No chain ends on a synchronizer's first stage. In ``shift`` every clock gate
 is open through its test enable.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``5f20dd3``, the first whose
+partition passed the whole sign-off run. A later change to ``rtl/`` needs a
+reason from a sign-off report, a review finding or a failing test, named in
+its commit.
