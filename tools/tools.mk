@@ -68,8 +68,8 @@ EQUIV_LANE   = cd $$(realpath $(LANE_BUILD)) && $(EQUIV) --config eqcheck/$(1).y
 # ---------------------------------------------------------------------------
 
 # clock tree, routing and final stage, each run as $(PNR_BACK) flow/lane_STAGE.tcl for cts, route and final
-# tools/lane_hooks.tcl holds the router's own commands that these stages call
-PNR_BACK     = LANE_HOOKS=tools/lane_hooks.tcl $(PNR_LANE)
+# tools/router_hooks.tcl holds the router's own commands that these stages call
+PNR_BACK     = ROUTER_HOOKS=tools/router_hooks.tcl $(PNR_LANE)
 
 # GDS merge of the final DEF with the cells' GDS
 GDS_TOOL     = klayout

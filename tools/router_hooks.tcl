@@ -1,10 +1,14 @@
-# Router hooks of the partition back end
-# The layout scripts call these procs for the steps that use the router's own commands
+# Router hooks of the back end
+# The layout scripts of both levels call these procs for the steps that use the router's own commands
 # and options, so that another router needs only its own copy of this file.
 
 # build the clock tree with bounded skew and a slew aim
-proc build_clock_tree {root buffers max_skew max_slew} {
-    clock_tree_synthesis -root_buf $root -buf_list $buffers -max_skew $max_skew -max_slew $max_slew
+proc build_clock_tree {root buffers max_skew max_slew {copy_gates 1}} {
+    set options [list -root_buf $root -buf_list $buffers -max_skew $max_skew -max_slew $max_slew]
+    if {!$copy_gates} {
+        lappend options -no_gate_clones
+    }
+    clock_tree_synthesis {*}$options
 }
 
 # route in detail, stopped after a wall-clock limit in seconds
