@@ -65,13 +65,9 @@ set_max_delay -ignore_clock_latency 500 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan ports
-# The chain ends run across the die to every lane's east edge, and carry no functional data in func.
-set_input_delay {*}$outside -max 400 [get_ports {scan_in[*]}]
+# The chain ends carry no functional data in func, and run across the die to every lane's east edge. They
+# are timed with no outside delay, so that their paths stay bounded and synchronous to core_clk.
+set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-# Drop the setup check on the chain ends in func. scan_en is held at 0 here, so no SI pin is selected and
-# scan_in reaches no register's state (the equivalence check with scan_en at 0 proves that no output
-# depends on it), and the tester reads scan_out only while shifting. Hold stays checked.
-set_false_path -setup -from [get_ports {scan_in[*]}]
-set_false_path -setup -to [get_ports {scan_out[*]}]
