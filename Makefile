@@ -15,7 +15,9 @@ TOP_DEF := $(TOP_BUILD)/7_place.def
 
 .PHONY: all help model cases bench mutants \
 	lane-synth lane-place lane-checks lane-checks-run lane-reports lane-picture lane-equiv \
+	lane-cts lane-route lane-final lane-gds lane-views lane-signoff lane-timing lane-route-picture \
 	top-views top-synth top-place top-reports top-picture \
+	top-cts top-route top-final top-gds top-timing top-signoff top-route-picture \
 	early early-lane early-top check-floorplan ci clean
 
 all: lane-place top-place
@@ -23,6 +25,8 @@ all: lane-place top-place
 help:
 	@echo "targets: model cases bench mutants lane-synth lane-place lane-checks lane-checks-run lane-reports lane-picture"
 	@echo "         lane-equiv top-views top-synth top-place top-reports top-picture early check-floorplan ci"
+	@echo "         lane-cts lane-route lane-final lane-gds lane-views lane-timing lane-signoff lane-route-picture"
+	@echo "         top-cts top-route top-final top-gds top-timing top-signoff top-route-picture"
 
 # reference model and generated test cases
 model:
@@ -57,6 +61,46 @@ lane-place: lane-synth
 		previous=$(LANE_BUILD)/$$name/$$name.odb; number=$$((number + 1)); \
 	done
 
+# partition: clock tree, routing and final database, one stage a target
+lane-cts: lane-place
+	mkdir -p $(LANE_BUILD)/6_cts
+	$(STAGE) $(STAMPS)/lane_6_cts "$(LANE_FLOW_SCRIPTS) tools/lane_hooks.tcl flow/lane_cts.tcl $(LANE_BUILD)/5_place/5_place.odb" \
+		"$(PNR_BACK) flow/lane_cts.tcl > $(LANE_BUILD)/6_cts/6_cts.log 2>&1"
+
+lane-route: lane-cts
+	mkdir -p $(LANE_BUILD)/7_route
+	$(STAGE) $(STAMPS)/lane_7_route "$(LANE_FLOW_SCRIPTS) tools/lane_hooks.tcl flow/lane_route.tcl $(LANE_BUILD)/6_cts/6_cts.odb" \
+		"$(PNR_BACK) flow/lane_route.tcl > $(LANE_BUILD)/7_route/7_route.log 2>&1"
+
+lane-final: lane-route
+	mkdir -p $(LANE_BUILD)/8_final
+	$(STAGE) $(STAMPS)/lane_8_final "$(LANE_FLOW_SCRIPTS) tools/lane_hooks.tcl flow/lane_final.tcl $(LANE_BUILD)/7_route/7_route.odb" \
+		"$(PNR_BACK) flow/lane_final.tcl > $(LANE_BUILD)/8_final/8_final.log 2>&1"
+
+# partition: GDS merged from the final DEF
+lane-gds: lane-final
+	$(STAGE) $(STAMPS)/lane_gds "flow/lane_gds.py $(LANE_BUILD)/8_final/8_final.def" \
+		"$(GDS_LANE) > $(LANE_BUILD)/8_final/gds.log 2>&1"
+
+# partition: abstract and timing views of the final database, one corner a session
+lane-views: lane-final
+	mkdir -p $(LANE_BUILD)/views
+	@for corner in $(LANE_CORNERS); do \
+		$(STAGE) $(STAMPS)/lane_view_$$corner "tools/lane_hooks.tcl flow/lane_views.tcl constraints/mrtf_lane_func.sdc $(LANE_BUILD)/8_final/8_final.odb" \
+			"CORNER=$$corner $(VIEWS_LANE) > $(LANE_BUILD)/views/$$corner.log 2>&1"; \
+	done
+
+lane-route-picture: lane-final
+	$(VIEW_LANE_ROUTED) > $(LANE_BUILD)/8_final/picture.log 2>&1
+
+# partition: sign-off, timing groups first, then the whole run
+lane-timing: lane-final
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane.toml --only slack,electrical,clocks,sdc,constrained,exceptions \
+		--out build/signoff/lane_timing
+
+lane-signoff: lane-gds lane-views
+	$(SIGNOFF_LANE)
+
 # partition: constraints, macros and supplies of the placed database
 lane-checks: lane-place
 	$(MAKE) -s lane-checks-run
@@ -86,17 +130,15 @@ lane-equiv: lane-place $(EQUIV_DIR)/.folders
 	$(call NETLIST_LANE,$(LANE_BUILD)/5_place/5_place.odb,place) > $(EQUIV_DIR)/place/netlist.log 2>&1
 	$(file >$(EQUIV_DIR)/synth.yaml,$(call EQUIV_JOB,synth))
 	$(file >$(EQUIV_DIR)/place.yaml,$(call EQUIV_JOB,place))
-	$(call EQUIV_LANE,synth) > $(EQUIV_DIR)/synth/run.txt 2>&1 || { tail -20 $(EQUIV_DIR)/synth/run.txt; exit 1; }
-	$(call EQUIV_LANE,place) > $(EQUIV_DIR)/place/run.txt 2>&1 || { tail -20 $(EQUIV_DIR)/place/run.txt; exit 1; }
-	tail -3 $(EQUIV_DIR)/synth/run.txt $(EQUIV_DIR)/place/run.txt
+	($(call EQUIV_LANE,synth)) > $(EQUIV_DIR)/synth/run.txt 2>&1 || { tail -20 $(EQUIV_DIR)/synth/run.txt; exit 1; }
+	($(call EQUIV_LANE,place)) > $(EQUIV_DIR)/place/run.txt 2>&1 || { tail -20 $(EQUIV_DIR)/place/run.txt; exit 1; }
+	tail -n 3 $(EQUIV_DIR)/synth/run.txt $(EQUIV_DIR)/place/run.txt
 
-# top: partition views from the placed partition, one corner a session
-top-views: lane-place
+# top: the partition's final views
+top-views: lane-views
 	mkdir -p $(TOP_BUILD)/views
-	@for corner in $(TOP_CORNERS); do \
-		$(STAGE) $(STAMPS)/top_view_$$corner "flow/top/lane_views.tcl flow/top/settings.tcl constraints/mrtf_lane_func.sdc $(TOP_LANE_DB)" \
-			"CORNER=$$corner $(TOP_VIEW_RUN) > $(TOP_BUILD)/views/$$corner.log 2>&1"; \
-	done
+	$(STAGE) $(STAMPS)/top_views "$(TOP_LANE_LEF) $(TOP_LANE_LIBS) flow/top/clip_abstract.py" \
+		"cp $(TOP_LANE_LIBS) $(TOP_BUILD)/views/ && flow/top/clip_abstract.py $(TOP_LANE_LEF) $(TOP_BUILD)/views/mrtf_lane.lef"
 
 top-synth:
 	mkdir -p $(TOP_BUILD)/synth
@@ -108,7 +150,7 @@ top-place: top-views top-synth
 	@previous="$(TOP_BUILD)/synth.v $(TOP_BUILD)/views/mrtf_lane.lef $(TOP_BUILD)/views/mrtf_lane_SS.lib"; number=1; \
 	for stage in $(TOP_STAGES); do \
 		name=$${number}_$$stage; \
-		$(STAGE) $(STAMPS)/top_$$name "$(TOP_FLOW_SCRIPTS) flow/top/$$stage.tcl $$previous" \
+		$(STAGE) $(STAMPS)/top_$$name "$(TOP_FLOW_SCRIPTS) $(TOP_VIEWS) flow/top/$$stage.tcl $$previous" \
 			"$(TOP_PNR_RUN) flow/top/$$stage.tcl > $(TOP_BUILD)/logs/$$name.log 2>&1"; \
 		previous=$(TOP_BUILD)/$$name.odb; number=$$((number + 1)); \
 	done
@@ -120,6 +162,34 @@ top-reports: top-place
 
 top-picture: top-place
 	$(TOP_VIEW_PNG) > $(TOP_BUILD)/reports/picture.log 2>&1
+
+# top: clock tree, routing and final database, one stage a target
+top-cts: top-place
+	$(STAGE) $(STAMPS)/top_9_cts "$(TOP_FLOW_SCRIPTS) flow/top/cts.tcl $(TOP_VIEWS) $(TOP_BUILD)/7_place.odb" \
+		"$(TOP_PNR_RUN) flow/top/cts.tcl > $(TOP_BUILD)/logs/9_cts.log 2>&1"
+
+top-route: top-cts
+	$(STAGE) $(STAMPS)/top_10_route "$(TOP_FLOW_SCRIPTS) flow/top/route.tcl $(TOP_VIEWS) $(TOP_BUILD)/9_cts.odb" \
+		"$(TOP_PNR_RUN) flow/top/route.tcl > $(TOP_BUILD)/logs/10_route.log 2>&1"
+
+top-final: top-route
+	$(STAGE) $(STAMPS)/top_11_final "$(TOP_FLOW_SCRIPTS) flow/top/final.tcl $(TOP_VIEWS) $(TOP_BUILD)/10_route.odb" \
+		"$(TOP_PNR_RUN) flow/top/final.tcl > $(TOP_BUILD)/logs/11_final.log 2>&1"
+
+# top: GDS merged from the final DEF, the cells' GDS and the partition's
+top-gds: top-final lane-gds
+	$(STAGE) $(STAMPS)/top_gds "flow/top/gds.py $(TOP_BUILD)/11_final.def $(TOP_BUILD)/views/mrtf_lane.lef $(TOP_LANE_GDS)" \
+		"$(GDS_TOP) > $(TOP_BUILD)/logs/gds.log 2>&1"
+
+top-route-picture: top-final
+	$(TOP_ROUTED_PNG) > $(TOP_BUILD)/logs/route_picture.log 2>&1
+
+# top: sign-off, timing groups first, then the whole run
+top-timing: top-final
+	$(SIGNOFF_TOP) --only slack,electrical,clocks,sdc,constrained,exceptions --out build/signoff/top_timing
+
+top-signoff: top-gds
+	$(SIGNOFF_TOP) --out build/signoff/mrtf_top
 
 # constraints and taps before routing, by the sign-off command
 early: early-lane early-top
@@ -142,3 +212,80 @@ ci:
 
 clean:
 	rm -rf build/flow build/flow-top build/stamps build/signoff build/check
+
+# scan shift and reset X checks in the simulator
+# Point SCAN_LANE_NETLIST and SCAN_TOP_DB at the final netlist and database once they exist.
+include tools/sim.mk
+
+OWN_BUILD         := build/own-checks
+SCAN_LANE_NETLIST ?= $(LANE_BUILD)/5_place/5_place.v
+SCAN_TOP_DB       ?= $(TOP_BUILD)/7_place.odb
+SCAN_TOP_NETLIST  := $(OWN_BUILD)/top/mrtf_top.v
+OWN_CHECK          = $(SIM_CHECK) OWN_BUILD=$(OWN_BUILD) LANE_NETLIST=$(SCAN_LANE_NETLIST) TOP_NETLIST=$(SCAN_TOP_NETLIST)
+
+.PHONY: own-checks scan-shift scan-shift-lane scan-shift-top xcheck xcheck-rtl xcheck-netlist selftest-own
+
+own-checks: scan-shift xcheck selftest-own
+
+$(SCAN_TOP_NETLIST): $(SCAN_TOP_DB)
+	mkdir -p $(dir $@)
+	$(call WRITE_TOP_NETLIST,$<,$@) > $(OWN_BUILD)/top/netlist.log 2>&1 || { tail -20 $(OWN_BUILD)/top/netlist.log; exit 1; }
+
+scan-shift: scan-shift-lane scan-shift-top
+
+scan-shift-lane: lane-place
+	$(OWN_CHECK) scripts/scan_shift/run.sh lane
+
+scan-shift-top: lane-place top-place $(SCAN_TOP_NETLIST)
+	$(OWN_CHECK) scripts/scan_shift/run.sh top
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	$(OWN_CHECK) tests/xcheck/run.sh rtl
+
+xcheck-netlist: lane-place top-place $(SCAN_TOP_NETLIST)
+	$(OWN_CHECK) tests/xcheck/run.sh netlist
+
+# the checks on bad inputs: a broken chain and a register without its reset
+selftest-own: lane-place
+	$(OWN_CHECK) scripts/scan_shift/run.sh selftest
+	$(OWN_CHECK) tests/xcheck/run.sh selftest
+
+# ---------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ---------------------------------------------------------------------------
+
+# The top is timed with every lane's own netlist and parasitics in place of its timing view, one session a
+# mode and corner. Each level's netlist and parasitics come from its last sign-off run, the routed top's from
+# its timing run unless FLAT_TOP_SIGNOFF names the whole run's folder.
+FLAT_DIR          := build/flat
+FLAT_LANE_SIGNOFF ?= build/signoff/mrtf_lane
+FLAT_TOP_SIGNOFF  ?= build/signoff/top_timing
+FLAT_RUN           = STA=sta THREADS=$(THREADS) FLAT_LANE_SIGNOFF=$(FLAT_LANE_SIGNOFF) \
+                     FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) scripts/flat_timing.sh
+FLAT_BAD_DIR      := $(FLAT_DIR)/selftest
+
+.PHONY: flat-timing flat-timing-selftest
+
+flat-timing:
+	FLAT_DIR=$(FLAT_DIR) $(FLAT_RUN)
+
+# the check on a bad input: func with the clock cut to 600 ps must fail on setup
+flat-timing-selftest:
+	mkdir -p $(FLAT_BAD_DIR)/constraints
+	sed 's/-period 937.5 /-period 600 /' constraints/mrtf_top_func.sdc > $(FLAT_BAD_DIR)/constraints/mrtf_top_func.sdc
+	grep -q -- '-period 600 ' $(FLAT_BAD_DIR)/constraints/mrtf_top_func.sdc
+	if FLAT_DIR=$(FLAT_BAD_DIR) FLAT_SDC_DIR=$(FLAT_BAD_DIR)/constraints FLAT_MODES=func FLAT_CORNERS=SS \
+		$(FLAT_RUN) | tee $(FLAT_BAD_DIR)/run.log; then \
+		echo "flat timing self-test: FAIL, the 600 ps clock passed"; exit 1; fi
+	grep -q '^flat func SS: .*: FAIL (.*negative setup slack' $(FLAT_BAD_DIR)/run.log
+	@echo "flat timing self-test: PASS, the 600 ps clock failed the check"
+
+# ---------------------------------------------------------------------------
+# Whole sign-off of every level, with the project's own checks
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh

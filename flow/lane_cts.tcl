@@ -1,6 +1,6 @@
 # mrtf_lane clock tree
 source flow/lane_setup.tcl
-source $::env(LANE_HOOKS)
+source $::env(ROUTER_HOOKS)
 open_stage 5_place
 set block [ord::get_db_block]
 

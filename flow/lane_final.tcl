@@ -1,6 +1,6 @@
 # mrtf_lane final database
 source flow/lane_setup.tcl
-source $::env(LANE_HOOKS)
+source $::env(ROUTER_HOOKS)
 set ::clock_tree_built 1
 open_stage 7_route
 set block [ord::get_db_block]

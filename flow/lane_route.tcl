@@ -1,6 +1,6 @@
 # mrtf_lane routing
 source flow/lane_setup.tcl
-source $::env(LANE_HOOKS)
+source $::env(ROUTER_HOOKS)
 set ::clock_tree_built 1
 open_stage 6_cts
 file mkdir $build_dir/7_route

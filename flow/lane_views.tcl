@@ -8,7 +8,7 @@ set corner $::env(CORNER)
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set_thread_count 4
-source $::env(LANE_HOOKS)
+source $::env(ROUTER_HOOKS)
 file mkdir $view_dir
 
 # read the corner and the final database

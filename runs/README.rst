@@ -71,3 +71,13 @@ named in its record.
      - 0 (sign-off passed)
      - 3,542
      - `partition routing <004-lane-route.rst>`_
+   * - 5
+     - top
+     - routed, GDS, sign-off (whole run on the layout before its last fixes)
+     - -13.7 (sign-off, SS)
+     - -13.9
+     - +6.9 (shift, FF)
+     - 0
+     - 0 router markers; DRC 913 M7.W.2 before the stack fix, 26 M4.S.2 inside the partition
+     - 2,461
+     - `top routing <005-top-route.rst>`_

@@ -48,6 +48,9 @@ step early_top make early-top
 # floorplan and scan targets
 step floorplan make check-floorplan
 
+# scan shift through every chain, and no unknown control output after reset
+step own_checks make own-checks
+
 echo "ci failures:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

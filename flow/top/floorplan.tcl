@@ -62,7 +62,10 @@ if {$lanes * $lane_span + ($south_pins - $lanes * $lane_pins) * $pin_pitch > $di
     error "the south pins do not fit the die"
 }
 
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
+# The rows start one row above the die's south edge. The grid's M5 straps stop short of the south pins on
+# M5, so an edge rail under the pins would reach no strap; the pins are 0.12 um deep, which lets every
+# strap reach the rail at 0.27 um.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0.27 $die_width $die_height] -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
 # place the partitions
@@ -88,9 +91,14 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $halo_x -halo_width_y $halo_y
 
 # south pins
-# Each lane's pins stand exactly under its partition's pins. The front row's lanes (even) are on M5 and the
-# back row's (odd) on M7, which carries them over the front partition. Neighbouring lanes then never share
-# a layer where their spans meet, and each layer keeps the full 0.172 um pitch against its 0.048 or 0.064 um tracks.
+# Each lane's pins stand exactly under its partition's pins, which lie on M5 tracks, and the page-statistics
+# and skip pins on the M5 track nearest their slot. The back row's signals rise to M7 over the front partition
+# only after their port buffers. Every pin lies wholly inside the die, because the router takes neither a pin
+# off its track nor one across the die's edge.
+set m5_offset 0.012
+set m5_pitch 0.048
+proc on_track {value offset pitch} { expr {$offset + round(($value - $offset) / $pitch) * $pitch} }
+
 proc lane_pin_order {prefix} {
     set names {}
     foreach column {0 1 2 3} {
@@ -110,7 +118,7 @@ proc lane_pin_order {prefix} {
 
 # Take a partition pin's x from its LEF where it lies on the south edge, so that the top's pin meets it straight.
 proc lane_pin_x {master name index} {
-    global pin_pitch dbu
+    global pin_pitch dbu m5_offset m5_pitch
     set mterm [$master findMTerm $name]
     if {$mterm ne "NULL"} {
         set box [$mterm getBBox]
@@ -118,17 +126,15 @@ proc lane_pin_x {master name index} {
             return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         }
     }
-    return [expr {($index + 0.5) * $pin_pitch}]
+    return [on_track [expr {($index + 0.5) * $pin_pitch}] $m5_offset $m5_pitch]
 }
 
 set lane_pin_names [lane_pin_order ""]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-    set layer [expr {$lane % 2 ? "M7" : "M5"}]
-    set width [expr {$lane % 2 ? 0.032 : 0.024}]
     set index 0
     foreach name $lane_pin_names {
         set x [expr {$lane * $lane_span + [lane_pin_x $lane_master $name $index]}]
-        place_pin -pin_name lane${lane}_$name -layer $layer -location [list $x 0] -pin_size [list $width 0.240]
+        place_pin -pin_name lane${lane}_$name -layer M5 -location [list $x 0.060] -pin_size {0.024 0.120}
         incr index
     }
 }
@@ -138,7 +144,8 @@ set stat_pins {pstat_valid}
 for {set bit 0} {$bit < 64} {incr bit} { lappend stat_pins "pstat_data\[$bit\]" }
 lappend stat_pins pstat_last pstat_ready skip_valid skip_page skip_ready
 foreach name $stat_pins {
-    place_pin -pin_name $name -layer M5 -location [list [expr {$x0 + ($index + 0.5) * $pin_pitch}] 0] -pin_size {0.024 0.240}
+    set x [on_track [expr {$x0 + ($index + 0.5) * $pin_pitch}] $m5_offset $m5_pitch]
+    place_pin -pin_name $name -layer M5 -location [list $x 0.060] -pin_size {0.024 0.120}
     incr index
 }
 
@@ -148,11 +155,15 @@ foreach name $stat_pins {
 set west_pins {clk scan_clk rst_n scan_mode scan_en}
 set chain_count [expr {8 * $lanes + 4}]
 for {set bit 0} {$bit < $chain_count} {incr bit} { lappend west_pins "scan_in\[$bit\]" "scan_out\[$bit\]" }
+# Each pin stands on the M4 track nearest the middle of its row, clear of the via stacks that join the rails
+# to the first M5 straps at the west edge.
 set west_low [expr {$back_y + 2.0}]
 set west_step [snap_down [expr {($die_height - 2.0 - $west_low) / [llength $west_pins]}] 0.192]
 set index 0
 foreach name $west_pins {
-    place_pin -pin_name $name -layer M4 -location [list 0 [expr {$west_low + $index * $west_step}]] -pin_size {0.240 0.024}
+    set row [expr {floor(($west_low + $index * $west_step) / $row_height)}]
+    set y [on_track [expr {($row + 0.5) * $row_height}] 0.012 0.048]
+    place_pin -pin_name $name -layer M4 -location [list 0.120 $y] -pin_size {0.240 0.024}
     incr index
 }
 

@@ -19,27 +19,48 @@ foreach inst [$block getInsts] {
     }
 }
 
-# keep the lane port wires whole
-# A lane port passes through its port buffer and one wire to the partition, which for the back row rises
-# on M7 over the front partition, where no repeater can stand. Repair leaves these wires alone.
-set kept_wires 0
-set strip_top [expr {6 * [$block getDefUnits]}]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} { continue }
+# repeat the back row's ports
+# A back-row lane port runs from its buffer in the south strip up about 117 um of M7 over the front partition.
+# Each gets a repeater in the channel between the rows, under its partition pin, for two reasons: the
+# partition's outputs are sized for 4 fF and reach 540 ps of slew on that wire, against 320, and the wire
+# changes from M7 to the partition's M5 pins at a cell, where the router can spread the vias, rather than
+# at pins 0.172 um apart, where the M6 landings of neighbours collide.
+set dbu [$block getDefUnits]
+set repeater_master [[ord::get_db] findMaster $port_buffer]
+set repeaters 0
+foreach lane {1 3 5 7} {
+    set inst [$block findInst u_lane$lane]
+    set lane_box [$inst getBBox]
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} { continue }
-        foreach other [$net getITerms] {
-            set buffer [$other getInst]
-            set name [$buffer getName]
-            if {([string match "input*" $name] || [string match "output*" $name]) && [lindex [$buffer getLocation] 1] < $strip_top} {
-                $net setDoNotTouch 1
-                incr kept_wires
+        set near_net [$iterm getNet]
+        if {$near_net eq "NULL" || [$near_net getSigType] ne "SIGNAL"} { continue }
+        set pin_box [$iterm getBBox]
+        if {[$pin_box yMin] > [$lane_box yMin] + $dbu} { continue }
+        set name "u_lane${lane}_[string map {[ _ ] ""} [[$iterm getMTerm] getName]]"
+        set repeater [odb::dbInst_create $block $repeater_master ${name}_repeater]
+        set far_net [odb::dbNet_create $block ${name}_far]
+        foreach other [$near_net getITerms] {
+            if {$other ne $iterm} {
+                $other disconnect
+                $other connect $far_net
             }
         }
+        if {[$iterm isOutputSignal]} {
+            [$repeater findITerm A] connect $near_net
+            [$repeater findITerm Y] connect $far_net
+        } else {
+            [$repeater findITerm Y] connect $near_net
+            [$repeater findITerm A] connect $far_net
+        }
+        # Keep the wire over the front partition whole, where no cell can stand.
+        $far_net setDoNotTouch 1
+        $repeater setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$lane_box yMin] - round(1.5 * $dbu)}]
+        $repeater setPlacementStatus PLACED
+        incr repeaters
     }
 }
-puts "lane port wires kept: $kept_wires"
+puts "back-row port repeaters: $repeaters"
+detailed_placement
 
 # repair
 # Top wires run mostly on M4 to M7, so they are estimated by M5 rather than the lower layers.

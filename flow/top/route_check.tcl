@@ -7,6 +7,7 @@ read_db $build_dir/7_place.odb
 read_sdc constraints/mrtf_top_func.sdc
 set_parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
+block_strap_columns
 
 # route
 # The router writes the congestion report only when some gcell edge overflows.

@@ -59,6 +59,20 @@ proc qn_net {block inst} {
     return $net
 }
 
+# Drive a scan output port from a chain's end through a port buffer beside the last flop. The names carry
+# no brackets, which the parasitics would escape apart from the netlist.
+proc connect_through_buffer {block source port flop bit} {
+    global port_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_out_${bit}_buffer"]
+    set net [odb::dbNet_create $block "scan_out_${bit}_port"]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $port connect $net
+    lassign [$flop getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # stitch
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set bit [expr {$first_chain + $chain}]
@@ -74,18 +88,39 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set out_port [$block findBTerm "scan_out\[$bit\]"]
     $out_port disconnect
-    $out_port connect $source
+    connect_through_buffer $block $source $out_port [lindex $members end] $bit
     puts "chain $bit: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
 }
 
-# remove the ties that held the chain outputs
-foreach inst [$block getInsts] {
-    if {[string match "TIELO*" [[$inst getMaster] getName]]} {
-        set net [[$inst findITerm L] getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
-            puts "removed [$inst getName]"
-            odb::dbInst_destroy $inst
+# remove dead logic
+# The cells that drove the scan outputs before the stitch (a tie and its buffers) now drive nets without
+# loads. Such cells are removed until none is left.
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![string match "CORE*" [$master getType]] || [$master getType] eq "CORE_WELLTAP"} { continue }
+        set outputs 0
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} { continue }
+            incr outputs
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            }
         }
+        if {$outputs && !$loads} {
+            puts "removed [$inst getName] ([$master getName])"
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
     }
 }
 

@@ -55,6 +55,40 @@ proc read_corner {corner} {
     }
 }
 
+# Read setup's corner and hold's fast corner together, as the corners slow and fast.
+proc read_corners {} {
+    global lib_dir cell_groups view_dir lane_cell
+    define_corners slow fast
+    foreach corner {slow fast} pvt {SS FF} {
+        foreach tag {LVT RVT SLVT} {
+            foreach {group date} $cell_groups {
+                read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${tag}_${pvt}_nldm_${date}.lib.gz
+            }
+        }
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_LVT_${pvt}_nldm_220123.lib
+        read_liberty -corner $corner $view_dir/${lane_cell}_${pvt}.lib
+    }
+}
+
+# Read the func constraints with scan_en left free, so that the shift paths into the SI pins are timed at
+# the core clock and get hold repair, and scan_en gets a buffer tree. Sign-off holds scan_en in each mode.
+# Its setup to the SE pins across the die is not timed here, since it never switches within a func cycle
+# and shift gives it 10 ns.
+proc read_flow_constraints {} {
+    read_sdc constraints/mrtf_top_func.sdc
+    unset_case_analysis [get_ports scan_en]
+    set outside [at_mean_arrival core_clk]
+    set_input_delay {*}$outside -max 400 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+    # Ask 8 ps more hold of the lane inputs than func does. Shift times them with the scan clock, whose longer
+    # way to the clock mux left their hold about 10 ps tighter at sign-off, and the flow times func alone.
+    set_input_delay {*}$outside -min -8 [get_ports lane* -filter "direction == input"]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
 proc set_parasitics {} {
     global platform_dir
     source $platform_dir/setRC.tcl
@@ -88,6 +122,74 @@ proc report_scan_apart {} {
             [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}] \
             [expr {[llength $hold] ? [format %.1f [get_property [lindex $hold 0] slack]] : "none"}]]
     }
+}
+
+# Report the clock tree at each corner: latency and spread at the top's registers, latency at each partition's
+# clock pin and at its registers (the pin plus the insertion delay of its view), and the top's worst clock-pin slew.
+proc report_clock_tree {} {
+    set sinks [::clock_arrival::sinks core_clk]
+    dict for {corner pins} $sinks {
+        set times [dict values $pins]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        puts [format "clock: %s top registers %.1f to %.1f ps, mean %.1f, spread %.1f over %d" $corner $low $high \
+            [::clock_arrival::mean $pins] [expr {$high - $low}] [llength $times]]
+    }
+    foreach pin [get_pins u_lane*/clk] {
+        puts [format "clock: %s at %.1f ps (latest corner)" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+    foreach corner {slow fast} {
+        report_clock_latency -include_internal_latency -corner $corner -digits 1
+        report_clock_skew -include_internal_latency -corner $corner -digits 1
+    }
+    set worst 0.0
+    foreach pin [dict keys [dict get $sinks slow]] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    puts [format "clock: top register clock-pin slew at most %.1f ps (slow)" $worst]
+}
+
+# Take M7 from the global router over the partitions wherever an M9 strap runs above. The stacked vias that
+# join those straps to the partitions' M6 land on M7 every 5.4 um, 1.3 um wide, so no M7 wire passes a
+# partition there. Told of them only as blocked gcells, the router jogged on M6 over a partition, where
+# there is no M6, and left those edges over.
+proc block_strap_columns {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set columns {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { continue }
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                    lappend columns [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+    set regions 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set lane [$inst getBBox]
+        foreach column [lsort -unique $columns] {
+            lassign $column x0 x1
+            if {$x1 <= [$lane xMin] || $x0 >= [$lane xMax]} { continue }
+            set_global_routing_region_adjustment [list [expr {max($x0, [$lane xMin]) / double($dbu)}] \
+                [expr {[$lane yMin] / double($dbu)}] [expr {min($x1, [$lane xMax]) / double($dbu)}] \
+                [expr {[$lane yMax] / double($dbu)}]] -layer M7 -adjustment 1.0
+            incr regions
+        }
+    }
+    puts "global route: M7 taken away in $regions strap columns over the partitions"
+}
+
+proc report_corners {label} {
+    foreach corner {slow fast} {
+        puts [format "%s: %s setup %.1f ps, hold %.1f ps" $label $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+    report_tns -max -digits 1
+    report_tns -min -digits 1
 }
 
 proc stage_done {name} {
