@@ -66,8 +66,8 @@ set_false_path -hold -from [get_ports rst_n]
 
 # scan ports
 # The chain ends carry no functional data in func, and run across the die to every lane's east edge. They
-# are timed with no outside delay, so that their paths stay bounded and synchronous to core_clk.
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+# are given a nominal 50 ps outside, so that their paths stay bounded and synchronous to core_clk.
+set_input_delay {*}$outside -max 50 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 50 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

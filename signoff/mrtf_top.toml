@@ -175,3 +175,14 @@ name = "skip*"
 modes = ["shift"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.420]
+
+# In func the chain ends carry no functional data and are given a nominal 50 ps outside
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.050]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.050]
