@@ -81,3 +81,13 @@ named in its record.
      - 0 router markers; DRC 913 M7.W.2 before the stack fix, 26 M4.S.2 inside the partition
      - 2,461
      - `top routing <005-top-route.rst>`_
+   * - 6
+     - top
+     - routed, GDS, whole sign-off
+     - met (sign-off)
+     - 0
+     - -2.5 (shift, FF)
+     - 0
+     - 0 router markers; DRC 30 M4.S.2 inside a partition
+     - 2,605
+     - `top closing round <006-top-closing.rst>`_
