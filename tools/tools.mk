@@ -1,6 +1,9 @@
 # Tools of the flow
 
 THREADS      ?= 4
+# Layout stages run on a pinned thread count, so that a run repeats exactly and a stage is not redone when
+# THREADS changes for the sign-off command.
+LAYOUT_THREADS := 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
@@ -22,7 +25,7 @@ SYNTH_LANE   = ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) $(SYNTH) --run-record $(LANE_BUILD
 # layout stages, each run from the project's root: $(PNR_LANE) flow/lane_STAGE.tcl
 LANE_STAGES  = floorplan scan_swap global_place scan_stitch place
 PNR_ENV      = LANE_BUILD=$(LANE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
-PNR_LANE     = $(PNR_ENV) $(PNR) -threads $(THREADS) -no_splash -exit
+PNR_LANE     = $(PNR_ENV) $(PNR) -threads $(LAYOUT_THREADS) -no_splash -exit
 
 # placed timing by mode: LANE_MODE=func or shift
 REPORT_LANE  = LANE_STAGE=5_place $(PNR_LANE) flow/lane_report.tcl

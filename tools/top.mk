@@ -18,7 +18,7 @@ SYNTH_TOP    = ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) $(SYNTH) --run-record $(TOP_BUILD)
                tools/synth/mrtf_top.tcl $(TOP_BUILD)/synth.v $(TOP_BUILD)/synth $(TOP_RTL)
 
 # layout stages, each from the project's root: $(TOP_PNR_RUN) flow/top/STAGE.tcl
-TOP_PNR_RUN  = ROUTER_HOOKS=tools/router_hooks.tcl TOP_BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -threads $(THREADS) -no_splash -exit
+TOP_PNR_RUN  = ROUTER_HOOKS=tools/router_hooks.tcl TOP_BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -threads $(LAYOUT_THREADS) -no_splash -exit
 TOP_STAGES   = floorplan pdn scan_swap ports global_place scan_stitch place route_check
 # timing of the placed top: CORNER=SS $(TOP_PNR_RUN) flow/top/timing.tcl, then CORNER=FF
 
