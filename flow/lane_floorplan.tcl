@@ -37,12 +37,13 @@ set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
 
 # derive the core height
 # Core width is the partition's 113.2 um. The standard-cell area after placement is the
-# synthesized area plus the growth of the scan flops, plus 10% for hold and port buffers,
-# repair and taps (7% to 10% on the placements so far). At 52% over the core less
-# the SRAMs this gives the height, rounded up to a pair of rows.
+# synthesized area plus the growth of the scan flops, times the growth that run 4 measured
+# from there to placement with hold and port buffers, repair and taps (3,176 um2 placed
+# from 2,936 um2, 1.082). At 52% over the core less the SRAMs this gives the height,
+# rounded up to a pair of rows.
 set core_width 113.2
 set utilization 0.52
-set placed_area [expr {($cell_area + $scan_growth) * 1.10}]
+set placed_area [expr {($cell_area + $scan_growth) * 1.082}]
 set row_pair 0.54
 set core_height [expr {ceil(($placed_area / $utilization + $sram_area) / $core_width / $row_pair) * $row_pair}]
 puts [format "floorplan: cells %.1f um2, %d flops (+%.1f um2 scan)" $cell_area $flops $scan_growth]

@@ -10,6 +10,14 @@ stamp=$1
 inputs=$2
 shift 2
 
+# refuse a missing input
+for file in $inputs; do
+    if [ ! -f "$file" ]; then
+        echo "step $(basename "$stamp"): missing input $file" >&2
+        exit 1
+    fi
+done
+
 # hash the command and the inputs
 sum=$( { echo "$*"; for file in $inputs; do sha1sum "$file"; done; } | sha1sum | cut -d' ' -f1)
 

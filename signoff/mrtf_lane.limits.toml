@@ -35,3 +35,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at 52% utilization: placed standard cells with taps over the core less the SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 11737

@@ -91,3 +91,8 @@ max = 14
 [[goal]]
 figure = "bench_page_latency_cycles"
 max = 6
+
+# outline: partitions at 52% in two staggered rows with 12 um channels, at 2.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 144500

@@ -19,7 +19,6 @@ set lane_master [[ord::get_db] findMaster $lane_cell]
 set pin_pitch 0.172
 set channel 12.0
 set south_strip 6.0
-set east_logic 75.0
 set aspect 2.2
 set row_height 0.27
 set site_width 0.054
@@ -42,10 +41,12 @@ set channel_x [expr {$column - $lane_width}]
 set front_y [snap_up $south_strip $grid]
 set back_y [snap_down [expr {$front_y + $lane_height + $channel}] $grid]
 set channel_y [expr {$back_y - $front_y - $lane_height}]
-set need_width [expr {$lanes / 2 * $column + $east_logic}]
+# The die spans seven lane spans, lane 7's partition and a channel east of it. The front row's east region
+# beside lane 6 holds the top logic above the page-statistics and skip pins.
+set need_width [expr {($lanes - 1) * $lane_span + $lane_width + $channel}]
 set need_height [expr {$back_y + $lane_height}]
-set die_height [snap_up [expr {max($need_height, $need_width / $aspect)}] $row_height]
-set die_width [snap_up [expr {$aspect * $die_height}] $site_width]
+set die_width [snap_down $need_width $site_width]
+set die_height [snap_up [expr {max($need_height, $die_width / $aspect)}] $row_height]
 set south_pins [expr {$lanes * $lane_pins + [llength [get_ports {pstat_* skip_*}]]}]
 
 puts [format "partition %.3f x %.3f um, %d pins a lane" $lane_width $lane_height $lane_pins]
