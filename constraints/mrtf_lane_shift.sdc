@@ -36,15 +36,15 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # functional ports
 # Keep the func budgets on the functional ports, so that their paths into the D pins and the SRAMs stay timed in shift.
 set stream_in [get_ports {col*_valid col*_data[*] col*_null sel_valid sel_mask[*] sel_dense[*] sel_rows[*] sel_first}]
-set_input_delay {*}$outside -max 500 $stream_in
+set_input_delay {*}$outside -max 580 $stream_in
 set_input_delay {*}$outside -min 0 $stream_in
 set stream_ready [get_ports {col*_ready sel_ready}]
-set_output_delay {*}$outside -max 500 $stream_ready
+set_output_delay {*}$outside -max 580 $stream_ready
 set_output_delay {*}$outside -min 0 $stream_ready
 set result_out [get_ports {res_valid res_pass res_offset[*]}]
-set_output_delay {*}$outside -max 455 $result_out
+set_output_delay {*}$outside -max 535 $result_out
 set_output_delay {*}$outside -min 0 $result_out
-set_input_delay {*}$outside -max 550 [get_ports res_ready]
+set_input_delay {*}$outside -max 630 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
 set channel_in [get_ports {cfg_valid cfg_block cfg_addr[*] cfg_data[*] rst_n}]
 set_input_delay {*}$outside -max 400 $channel_in

@@ -76,7 +76,7 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout database"
 
-# port budgets of the partition: the top's plus 80 ps for its port buffer and wire
+# port budgets of the partition: the top's plus 160 ps for its port buffer, wire, repeater and hold buffers
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -84,18 +84,18 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "col*"
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.580]
+output_ns = [0.0, 0.580]
 
 [[timing.port]]
 name = "sel*"
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.580]
+output_ns = [0.0, 0.580]
 
 [[timing.port]]
 name = "res*"
-input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.455]
+input_ns = [0.0, 0.630]
+output_ns = [0.0, 0.535]
 
 # broadcast bus and reset, from registers in the top's channels
 [[timing.port]]
