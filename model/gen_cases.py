@@ -846,7 +846,36 @@ def run_reset(seed):
     case.segment(setup=design.packets())
     case.segment(conc=stats_run(case, design, case.state, 10),
                  traffic=lambda c, s: lanes_of(c, s, design, [150]))
+    cut_summaries(case, 256, range(3, 25))
     return case
+
+
+def cut_summaries(case, first, offsets):
+    """Resets that fall while a configuration packet writes the summary registers of the lanes.
+
+    The packet sends the summaries that the lanes already hold, so every position keeps them
+    whatever the reset cut off. The bounds have bit 0 clear and the flags set has_value, so a lane
+    that writes its flags with a bound fails every row. The resets fall at successive offsets
+    into the packet, so that each position is cut between its first and its last write.
+    """
+    rng = case.rng
+    low, high = 1 << 62, 3 << 62
+    config = m.config_packet(m.KEYS_RESET, [(low, high, 1, 0)] * 4)
+    case.segment(setup=[config, m.load_packet(first, [(1 << 256) - 1] * 64), m.enable_packet()])
+    probe = m.Filter()
+
+    def row():
+        while True:
+            values = [rng.randrange(low, high + 1) for _ in range(4)]
+            index, _ = probe.build_bits(values, [0] * 4)
+            if (index - first) % m.BLOCKS < 64:
+                return values, [0] * 4
+
+    def traffic(case, states):
+        return [make_lane(rng, [16], case.picker(states, row), 0xF, "mixed", 0.5) for _ in range(LANES)]
+    for offset in offsets:
+        case.segment(setup=[config], reset_at=offset)
+        case.segment(setup=[config[:1], m.enable_packet()], traffic=traffic)
 
 
 def run_reset_sweep(seed):
