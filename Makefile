@@ -17,7 +17,7 @@ TOP_DEF := $(TOP_BUILD)/7_place.def
 	lane-synth lane-place lane-checks lane-checks-run lane-reports lane-picture lane-equiv \
 	lane-cts lane-route lane-final lane-gds lane-views lane-signoff lane-timing lane-route-picture \
 	top-views top-synth top-place top-reports top-picture \
-	top-cts top-route top-final top-gds top-timing top-signoff top-route-picture \
+	top-cts top-route top-shift-hold top-final top-gds top-timing top-signoff top-route-picture \
 	early early-lane early-top check-floorplan ci clean
 
 all: lane-place top-place
@@ -64,17 +64,17 @@ lane-place: lane-synth
 # partition: clock tree, routing and final database, one stage a target
 lane-cts: lane-place
 	mkdir -p $(LANE_BUILD)/6_cts
-	$(STAGE) $(STAMPS)/lane_6_cts "$(LANE_FLOW_SCRIPTS) tools/lane_hooks.tcl flow/lane_cts.tcl $(LANE_BUILD)/5_place/5_place.odb" \
+	$(STAGE) $(STAMPS)/lane_6_cts "$(LANE_FLOW_SCRIPTS) tools/router_hooks.tcl flow/lane_cts.tcl $(LANE_BUILD)/5_place/5_place.odb" \
 		"$(PNR_BACK) flow/lane_cts.tcl > $(LANE_BUILD)/6_cts/6_cts.log 2>&1"
 
 lane-route: lane-cts
 	mkdir -p $(LANE_BUILD)/7_route
-	$(STAGE) $(STAMPS)/lane_7_route "$(LANE_FLOW_SCRIPTS) tools/lane_hooks.tcl flow/lane_route.tcl $(LANE_BUILD)/6_cts/6_cts.odb" \
+	$(STAGE) $(STAMPS)/lane_7_route "$(LANE_FLOW_SCRIPTS) tools/router_hooks.tcl flow/lane_route.tcl $(LANE_BUILD)/6_cts/6_cts.odb" \
 		"$(PNR_BACK) flow/lane_route.tcl > $(LANE_BUILD)/7_route/7_route.log 2>&1"
 
 lane-final: lane-route
 	mkdir -p $(LANE_BUILD)/8_final
-	$(STAGE) $(STAMPS)/lane_8_final "$(LANE_FLOW_SCRIPTS) tools/lane_hooks.tcl flow/lane_final.tcl $(LANE_BUILD)/7_route/7_route.odb" \
+	$(STAGE) $(STAMPS)/lane_8_final "$(LANE_FLOW_SCRIPTS) tools/router_hooks.tcl flow/lane_final.tcl $(LANE_BUILD)/7_route/7_route.odb" \
 		"$(PNR_BACK) flow/lane_final.tcl > $(LANE_BUILD)/8_final/8_final.log 2>&1"
 
 # partition: GDS merged from the final DEF
@@ -86,7 +86,7 @@ lane-gds: lane-final
 lane-views: lane-final
 	mkdir -p $(LANE_BUILD)/views
 	@for corner in $(LANE_CORNERS); do \
-		$(STAGE) $(STAMPS)/lane_view_$$corner "tools/lane_hooks.tcl flow/lane_views.tcl constraints/mrtf_lane_func.sdc $(LANE_BUILD)/8_final/8_final.odb" \
+		$(STAGE) $(STAMPS)/lane_view_$$corner "tools/router_hooks.tcl flow/lane_views.tcl constraints/mrtf_lane_func.sdc $(LANE_BUILD)/8_final/8_final.odb" \
 			"CORNER=$$corner $(VIEWS_LANE) > $(LANE_BUILD)/views/$$corner.log 2>&1"; \
 	done
 
@@ -172,8 +172,12 @@ top-route: top-cts
 	$(STAGE) $(STAMPS)/top_10_route "$(TOP_FLOW_SCRIPTS) flow/top/route.tcl $(TOP_VIEWS) $(TOP_BUILD)/9_cts.odb" \
 		"$(TOP_PNR_RUN) flow/top/route.tcl > $(TOP_BUILD)/logs/10_route.log 2>&1"
 
-top-final: top-route
-	$(STAGE) $(STAMPS)/top_11_final "$(TOP_FLOW_SCRIPTS) flow/top/final.tcl $(TOP_VIEWS) $(TOP_BUILD)/10_route.odb" \
+top-shift-hold: top-route
+	$(STAGE) $(STAMPS)/top_10_shift_hold "$(TOP_FLOW_SCRIPTS) flow/top/shift_hold.tcl $(TOP_VIEWS) $(TOP_BUILD)/10_route.odb" \
+		"$(TOP_PNR_RUN) flow/top/shift_hold.tcl > $(TOP_BUILD)/logs/10_shift_hold.log 2>&1"
+
+top-final: top-shift-hold
+	$(STAGE) $(STAMPS)/top_11_final "$(TOP_FLOW_SCRIPTS) flow/top/final.tcl $(TOP_VIEWS) $(TOP_BUILD)/10_shift_hold.odb" \
 		"$(TOP_PNR_RUN) flow/top/final.tcl > $(TOP_BUILD)/logs/11_final.log 2>&1"
 
 # top: GDS merged from the final DEF, the cells' GDS and the partition's

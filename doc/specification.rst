@@ -400,6 +400,55 @@ together, and each mode times one of them: ``func`` holds ``scan_mode`` and
 on the rising edge of this one clock, so there is no clock-domain crossing
 other than the reset input.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The clock mux stands at the west end of the back row, between the ``clk`` and
+``scan_clk`` pins. From its output a trunk of LVT buffers (BUFx12f) runs east
+along the channel between the rows to the centre of its four last nodes
+(x = 303.9 um), splits there into two halves, and each half splits into two
+last nodes. A partition's clock pin lies on its east edge 16 um above its
+south edge, so each last node can stand in the channel east of a front
+partition (x 3 um into the channel, y = 108.2 um) at the point whose
+rectilinear distance to that partition's clock pin equals its distance to the
+clock pin of the back partition beside it, and drives both pins. Every
+partition clock pin is therefore behind the same five buffers and the same
+wire length.
+
+The top's own registers hang on a separate tree from the same mux output,
+built by the tree builder with the partitions' clock pins taken off its net.
+A partition's registers are clocked at its pin's arrival plus the insertion
+delay of its timing view, the mean of the view's shortest and longest clock
+tree paths (221 ps at SS and 132 ps at FF for the current view). Small buffers
+are placed ahead of the earlier side's root until the top's register mean
+lies within 6 ps of the partitions' register mean at SS. Both levels'
+registers then share one mean arrival, which is what the port budgets of both
+levels count from, and a partition's port registers are clocked at the flat
+mean. No partition is clocked apart on purpose.
+
+.. list-table:: Clock arrival after the tree, placement estimate (run 7)
+   :header-rows: 1
+
+   * - Corner
+     - Partition pins
+     - Partition registers
+     - Top registers
+   * - SS
+     - 332.8 to 333.9 ps
+     - 554.4 ps
+     - 559.6 ps
+   * - FF
+     - 220.9 to 222.0 ps
+     - 353.8 ps
+     - 362.6 ps
+
+The balance is set at SS. At FF the top's registers are 8.8 ps later than
+the partitions', which the hold repair of both modes covers. The latency
+floor of this structure is the trunk plus the partition's own insertion
+delay. The top's register tree from the west end is about as long, so the
+two are balanced with five small buffers rather than a deeper trunk, and 5%
+on-chip variation then costs a boundary path about 28 ps at SS on each side.
+
 Clock gates stand behind the ``clock_gate`` wrapper (an ASAP7 ICG cell whose
 test enable is ``scan_en``). They gate the configuration and summary
 registers, the write buffer entries and the wide pipeline registers of the
@@ -495,7 +544,10 @@ the M5 track (0.048 um pitch) nearest its slot, since the router takes no pin
 off its track, so neighbouring pins are three or four tracks apart (0.144 or
 0.192 um). A column of the
 floorplan is two lanes wide, 125.2 um, and holds one partition of 113.2 um
-and one channel of 12 um.
+and one channel of 12 um. Partition corners stand on a 0.192 um grid, a
+common multiple of the M4 to M7 track pitches, so the lane span is 62.592 um,
+the rows start at y = 6.144 um and 121.728 um, and every partition pin lies
+on a top track.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +556,7 @@ and one channel of 12 um.
      - Size
      - Contents
    * - Partition
-     - 113.2 um wide, height from the 52% utilization at RTL freeze
+     - 113.2 x 103.68 um, the height from 52% utilization
      - one lane
    * - Channels
      - 12 um
@@ -513,8 +565,14 @@ and one channel of 12 um.
      - 6 um
      - port buffers
    * - Front row, east end
-     - about 75 um wide
+     - 74.6 x 103.7 um
      - top logic above the page-statistics and skip pins
+   * - East edge
+     - 12 um beside lane 7
+     - grid and top wires
+   * - North band
+     - 30.9 um over the back row
+     - scan and reset wires; the 2.2:1 aspect sets it
    * - Back row, west end
      - about 50 um wide
      - clock mux, reset synchronizer, scan entry
@@ -524,8 +582,16 @@ lanes 1, 3, 5 and 7, shifted east by one lane span (62.6 um), so that each
 back-row lane's pins lie under the east half of the front partition beside
 it. Those signals rise to M7 over the front partition and enter the back
 partition's south edge from the channel between the rows. The die is a
-rectangle of 2.2:1 with the long side south. The floorplan script derives the
-outline from ``LANES``, the partition outline and that aspect.
+rectangle of 2.2:1 with the long side south, seven lane spans plus lane 7's
+partition and one channel wide (563.3 x 256.2 um, 144,340 um2). The top logic
+stands in the front row's east region beside lane 6, over the page-statistics
+and skip pins. The floorplan script derives the outline from ``LANES``, the
+partition outline and that aspect.
+
+The partition's height follows from its measured placement. Run 4 placed
+3,176 um2 of standard cells with taps from 2,936 um2 of synthesized cells
+and scan growth, a growth of 1.082. At 52% over the core less the SRAMs this
+gives 103.68 um (192 row pairs), so the outline is 11,737 um2.
 
 Inside the partition the lane pins occupy the west part of the south edge in
 the order above (on M5). ``cfg_``, ``clk``, ``rst_n``, ``scan_en`` and the
@@ -536,7 +602,8 @@ alignment, keys and hash lie between the lane pins and the SRAMs.
 
 Partition utilization is the standard-cell area (with taps, without fill or
 decap) over the core area less the SRAMs, measured after placement with scan
-flops and before the clock tree. The target is 52%.
+flops and before the clock tree. The target is 52%, and the floorplan check
+holds it to 52 +- 3%.
 
 Layers
 ~~~~~~
@@ -585,8 +652,13 @@ and 28 ps (setup) and 8 ps (hold) of uncertainty. Every port is driven by
 
 The lane ports of the top pass through one port buffer and the wire to the
 partition, with no register. The partition's budgets are the top's plus an
-allowance of 80 ps for that path: a port buffer of about 15 ps, and up to
-270 um of M7 with repeaters (the back row) at about 25 ps per 100 um.
+allowance of 160 ps for that path. The flat timing of run 5 measured up to
+139 ps from a top input port to a back-row partition pin at SS: the port
+buffer (about 20 to 30 ps), the repeater and wire over the front partition
+(35 to 80 ps), and up to 75 ps of hold buffers that the top needs on some
+inputs. An allowance of 80 ps left the top short by up to 60 ps, so 160 ps is
+taken. The partition's own input paths, a hold buffer and up to six gates to
+the ingress registers (about 220 ps), still meet at 580 ps.
 
 .. list-table:: Partition budgets (mode ``func``)
    :header-rows: 1
@@ -595,16 +667,16 @@ allowance of 80 ps for that path: a port buffer of about 15 ps, and up to
      - Input delay
      - Output delay
    * - ``col*`` and ``sel*`` inputs
-     - 0 to 500 ps
+     - 0 to 580 ps
      -
    * - ``col*_ready``, ``sel_ready``
      -
-     - 0 to 500 ps
+     - 0 to 580 ps
    * - ``res_valid``, ``res_pass``, ``res_offset``
      -
-     - 0 to 455 ps
+     - 0 to 535 ps
    * - ``res_ready``
-     - 0 to 550 ps
+     - 0 to 630 ps
      -
    * - ``cfg_*``, ``rst_n``
      - 0 to 400 ps

@@ -18,13 +18,84 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_corners placed
 
-# build the tree
-# Each partition's clock pin is a sink with the insertion delay of its timing view, so the top's registers are
-# balanced to the partitions' registers rather than to their pins. The tree is LVT, with a slew aim that keeps
-# the clock pins under 60 ps at TT with room at SS.
+# take the partitions' clock pins off the register tree
+# The partitions are clocked by the trunk below, so the tree builder sees the top's registers alone.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set clock_net ""
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set iterm [[$block findInst u_lane$lane] findITerm clk]
+    if {$clock_net eq ""} { set clock_net [$iterm getNet] }
+    if {[$iterm getNet] ne $clock_net} { error "u_lane$lane/clk is not on the clock mux's net" }
+    $iterm disconnect
+}
+puts "clock: [$clock_net getName] drives the register tree"
+
+# build the register tree
+# The tree is LVT, with a slew aim that keeps the clock pins under 60 ps at TT with room at SS.
 # The clock mux is not copied.
 build_clock_tree BUFx12f_ASAP7_75t_L \
     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} 25 55 0
+set tree_loads {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend tree_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+}
+
+# build the partition trunk
+# One buffer a node, from the clock mux along the channel between the rows to the die's middle, then split
+# twice along that channel. Each last node stands in the channel east of a front partition, at the point
+# whose rectilinear distance to that partition's clock pin equals the distance to the clock pin of the back
+# partition beside it, and drives both pins. Every pin then sits behind the same five buffers and the same
+# wire length.
+set trunk_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+proc add_trunk_node {name x y input} {
+    global block dbu trunk_buffer
+    set inst [odb::dbInst_create $block $trunk_buffer $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $net
+}
+proc pin_centre {iterm} {
+    global dbu
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set front_top [expr {[[[$block findInst u_lane0] getBBox] yMax] / double($dbu)}]
+set back_low [expr {[[[$block findInst u_lane1] getBBox] yMin] / double($dbu)}]
+set middle_y [expr {($front_top + $back_low) / 2.0}]
+set leaves {}
+for {set pair 0} {$pair < $lanes / 2} {incr pair} {
+    lassign [pin_centre [[$block findInst u_lane[expr {2 * $pair}]] findITerm clk]] front_x front_y
+    lassign [pin_centre [[$block findInst u_lane[expr {2 * $pair + 1}]] findITerm clk]] back_x back_y
+    set x [expr {$front_x + 3.0}]
+    set y [expr {($front_x + $front_y + $back_x + $back_y) / 2.0 - $x}]
+    lappend leaves [list $x $y]
+}
+set mux [[$clock_net getFirstOutput] getInst]
+lassign [$mux getLocation] mux_x mux_y
+set mux_x [expr {$mux_x / double($dbu)}]
+set mux_y [expr {$mux_y / double($dbu)}]
+set middle_x [expr {([lindex $leaves 0 0] + [lindex $leaves end 0]) / 2.0}]
+set net [add_trunk_node clock_trunk_entry [expr {$mux_x + 1.0}] $mux_y $clock_net]
+set net [add_trunk_node clock_trunk_run [expr {($mux_x + $middle_x) / 2.0}] $middle_y $net]
+set net [add_trunk_node clock_trunk_middle $middle_x $middle_y $net]
+for {set half 0} {$half < 2} {incr half} {
+    set left [lindex $leaves [expr {2 * $half}]]
+    set right [lindex $leaves [expr {2 * $half + 1}]]
+    set half_net [add_trunk_node clock_trunk_half$half [expr {([lindex $left 0] + [lindex $right 0]) / 2.0}] $middle_y $net]
+    foreach pair [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+        lassign [lindex $leaves $pair] x y
+        set leaf_net [add_trunk_node clock_trunk_pair$pair $x $y $half_net]
+        foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+            [[$block findInst u_lane$lane] findITerm clk] connect $leaf_net
+        }
+        puts [format "clock: trunk node for u_lane%d and u_lane%d at %.2f %.2f" [expr {2 * $pair}] [expr {2 * $pair + 1}] $x $y]
+    }
+}
 detailed_placement
 
 # time with the tree
@@ -37,31 +108,53 @@ estimate_parasitics -placement
 report_corners tree
 report_clock_tree
 
-# delay the partitions' clocks
-# The lane ports have 80 ps between the top's budgets and the partition's for the port buffer and the wire,
-# and the back row also needs its repeater. At a latency of 500 to 600 ps the 5% derates take another 45 ps
-# from these paths, and repair cannot shorten them, since the port buffer, the repeater and the wire over
-# the front partition are all that they hold. Each partition's clock pin is delayed by buffers until its own
-# input ports meet with 20 ps to spare, about what sign-off's extraction was seen to take from them beyond
-# these estimates. The buffers are small, about 15 ps each, because every ps past that is lost to hold on the
-# same ports in shift. The partitions drive no top register, so the later clock only costs their output ports,
-# which have over 150 ps, and hold on their inputs and the configuration bus, which the hold repair pads.
-proc lane_input_slack {lane} {
-    set paths [find_timing_paths -to [get_pins -of_objects [get_cells $lane] -filter "direction == input"] \
-        -path_delay max -corner slow -sort_by_slack]
-    return [get_property [lindex $paths 0] slack]
-}
-for {set index 0} {$index < $lanes} {incr index} {
-    set lane u_lane$index
-    set delay_cells 0
-    while {[lane_input_slack $lane] < 20 && $delay_cells < 8} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $lane/clk] -buffer_name ${lane}_clock_delay \
-            -net_name ${lane}_clock_delay
-        incr delay_cells
-        detailed_placement
-        estimate_parasitics -placement
+# balance the registers of both levels
+# A partition's registers are clocked at its pin's arrival plus the insertion delay of its view, the mean of
+# the view's shortest and longest clock tree paths. Small buffers go ahead of the earlier side's root until
+# the top's register mean lies within 6 ps of the partitions' register mean at SS, or passes it.
+proc lane_register_mean {{scene slow} {corner SS}} {
+    global lanes
+    set total 0.0
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set total [expr {$total + [clock_pin_arrival u_lane$lane/clk $scene]}]
     }
-    puts [format "clock: %s %d delay buffers, inputs %.1f ps" $lane $delay_cells [lane_input_slack $lane]]
+    expr {$total / $lanes + [lane_insertion $corner]}
+}
+proc top_register_mean {{scene slow}} {
+    ::clock_arrival::mean [dict get [::clock_arrival::sinks core_clk] $scene]
+}
+set balance_cells 0
+set gap [expr {[lane_register_mean] - [top_register_mean]}]
+set first_sign [expr {$gap > 0}]
+puts [format "clock: partition registers %.1f ps, top registers %.1f ps at SS" [lane_register_mean] [top_register_mean]]
+while {abs($gap) > 6.0 && ($gap > 0) == $first_sign && $balance_cells < 24} {
+    if {$gap > 0} {
+        set loads [get_pins $tree_loads]
+        set side top
+    } else {
+        set loads [get_pins clock_trunk_entry/A]
+        set side trunk
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -buffer_name clock_balance_$balance_cells \
+        -net_name clock_balance_$balance_cells
+    # The new buffer's name carries a number that insert_buffer appends, so it is found as the loads' driver.
+    if {$side eq "top"} {
+        set load [lindex [get_pins $tree_loads] 0]
+        set driver [[[sta::sta_to_db_pin $load] getNet] getFirstOutput]
+        set tree_loads [list "[[$driver getInst] getName]/A"]
+    }
+    incr balance_cells
+    detailed_placement
+    estimate_parasitics -placement
+    set gap [expr {[lane_register_mean] - [top_register_mean]}]
+    puts [format "clock: balance buffer %d on the %s side, gap %.1f ps" $balance_cells $side $gap]
+}
+foreach corner {SS FF} scene {slow fast} {
+    puts [format "clock: %s partition registers at %.1f ps (pins plus %.1f ps), top registers at %.1f ps" $corner \
+        [lane_register_mean $scene $corner] [lane_insertion $corner] [top_register_mean $scene]]
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        puts [format "clock: %s u_lane%d/clk at %.1f ps" $corner $lane [clock_pin_arrival u_lane$lane/clk $scene]]
+    }
 }
 
 # repair setup at SS, hold at SS and FF

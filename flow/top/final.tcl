@@ -5,7 +5,7 @@ source $::env(ROUTER_HOOKS)
 
 read_technology
 read_corners
-read_db $build_dir/10_route.odb
+read_db $build_dir/10_shift_hold.odb
 set_parasitics
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

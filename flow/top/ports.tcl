@@ -146,4 +146,18 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 puts "channel cells: $channel_registers"
 
+# place the clock mux beside the clock pins
+# The trunk to the partitions starts at the mux, so it stands at the west end between the clk and scan_clk
+# pins, where both clocks arrive on short wires. Repair must keep its size, because it is part of every
+# clock path.
+set clock_y [expr {([[[$block findBTerm clk] getBBox] yMin] + [[[$block findBTerm scan_clk] getBBox] yMax]) / 2}]
+foreach name {u_clocking.u_clock_mux.u_mux u_clocking.u_clock_mux.u_select_inv} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "no instance $name" }
+    place_near $inst [expr {round(2.0 * $dbu)}] $clock_y [$die xMin] [expr {round(20.0 * $dbu)}] \
+        [expr {$clock_y - round(5.0 * $dbu)}] [expr {$clock_y + round(5.0 * $dbu)}]
+    $inst setDoNotTouch 1
+}
+puts "clock mux at [lmap value [[$block findInst u_clocking.u_clock_mux.u_mux] getLocation] { expr {$value / double($dbu)} }]"
+
 stage_done 4_ports

@@ -17,7 +17,8 @@ set site asap7sc7p5t
 # cells
 # Bar every xp33 cell and every SLVT flop, as synthesis does, and the flop with Q that has no scan twin.
 set barred_cells {*xp33_ASAP7_75t_* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DFFHQx4_ASAP7_75t_*}
-set tap_cell TAPCELL_ASAP7_75t_R
+# The partitions' tap master, so that the wells check at the top takes their taps as taps too
+set tap_cell TAPCELL_ASAP7_75t_L
 set port_buffer BUFx4_ASAP7_75t_R
 set scan_flop_of {
     DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
@@ -81,12 +82,37 @@ proc read_flow_constraints {} {
     set_input_delay {*}$outside -max 400 [get_ports scan_en]
     set_input_delay {*}$outside -min 0 [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
-    # Ask 8 ps more hold of the lane inputs than func does. Shift times them with the scan clock, whose longer
-    # way to the clock mux left their hold about 10 ps tighter at sign-off, and the flow times func alone.
-    set_input_delay {*}$outside -min -8 [get_ports lane* -filter "direction == input"]
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
+}
+
+# Return a clock pin's arrival at a scene, midway between early and late, as the port budgets measure it.
+proc clock_pin_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 [get_pins $pin]]
+    set head "(core_clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no clock arrival at $pin"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Return the partition's insertion delay at a corner: the mean of the shortest and longest clock tree paths
+# of its timing view, at the smallest input slew.
+proc lane_insertion {corner} {
+    global view_dir lane_cell
+    set source [open $view_dir/${lane_cell}_${corner}.lib]
+    set text [read $source]
+    close $source
+    foreach kind {min max} {
+        set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)}]
+        if {![regexp $pattern $text -> value]} {
+            error "no ${kind}_clock_tree_path in the $corner view"
+        }
+        set path($kind) $value
+    }
+    expr {($path(min) + $path(max)) / 2.0}
 }
 
 proc set_parasitics {} {
