@@ -293,3 +293,5 @@ flat-timing-selftest:
 .PHONY: signoff
 signoff:
 	scripts/signoff_all.sh
+include mk/eco.mk
+include mk/handoff.mk

@@ -1,0 +1,54 @@
+# Hand-off views of both levels, before and after the kit update ECO
+# Included at the end of the Makefile, after tools/tools.mk, tools/top.mk and mk/eco.mk.
+
+include tools/handoff.mk
+
+HANDOFF_OUT     ?= build/handoff
+HANDOFF_SDC_DIR ?= constraints
+
+# before the ECO: the final layouts, their merged GDS and the installed kit
+HANDOFF_PRE_KIT      ?= $(PLATFORM_DIR)
+HANDOFF_PRE_LANE     ?= $(LANE_BUILD)/8_final/8_final
+HANDOFF_PRE_LANE_GDS ?= $(LANE_BUILD)/final.gds
+HANDOFF_PRE_TOP      ?= $(TOP_BUILD)/11_final
+HANDOFF_PRE_TOP_GDS  ?= $(TOP_BUILD)/final.gds
+
+# after the ECO: its databases and DEF, their merged GDS and the updated kit
+HANDOFF_POST_KIT      ?= build/kit
+HANDOFF_POST_LANE     ?= build/eco/mrtf_lane/mrtf_lane
+HANDOFF_POST_LANE_GDS ?= build/eco/mrtf_lane/mrtf_lane.gds
+HANDOFF_POST_TOP      ?= build/eco/mrtf_top/mrtf_top
+HANDOFF_POST_TOP_GDS  ?= build/eco/mrtf_top/mrtf_top.gds
+
+# $(call HANDOFF_LEVEL,PHASE,DESIGN,DATABASE WITHOUT .odb,GDS,KIT)
+# The top is timed with the partition views of the same phase.
+HANDOFF_LEVEL = HANDOFF_DB=$(3).odb HANDOFF_DEF=$(3).def HANDOFF_GDS=$(4) HANDOFF_KIT=$(5) \
+                HANDOFF_DIR=$(HANDOFF_OUT)/$(1)/$(2) HANDOFF_WORK=$(HANDOFF_OUT)/work/$(1)/$(2) \
+                HANDOFF_PARTITION_DIR=$(HANDOFF_OUT)/$(1)/mrtf_lane HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
+                $(HANDOFF_TOOLS) scripts/handoff.sh $(2)
+
+.PHONY: handoff handoff-pre handoff-post handoff-pre-lane handoff-pre-top handoff-post-lane handoff-post-top \
+	handoff-selftest
+
+handoff: handoff-pre handoff-post
+
+handoff-pre: handoff-pre-top
+
+handoff-post: handoff-post-top
+
+handoff-pre-lane: lane-gds
+	$(call HANDOFF_LEVEL,pre,mrtf_lane,$(HANDOFF_PRE_LANE),$(HANDOFF_PRE_LANE_GDS),$(HANDOFF_PRE_KIT))
+
+handoff-pre-top: handoff-pre-lane top-gds
+	$(call HANDOFF_LEVEL,pre,mrtf_top,$(HANDOFF_PRE_TOP),$(HANDOFF_PRE_TOP_GDS),$(HANDOFF_PRE_KIT))
+
+handoff-post-lane: lane-eco-gds
+	$(call HANDOFF_LEVEL,post,mrtf_lane,$(HANDOFF_POST_LANE),$(HANDOFF_POST_LANE_GDS),$(HANDOFF_POST_KIT))
+
+handoff-post-top: handoff-post-lane top-eco-gds
+	$(call HANDOFF_LEVEL,post,mrtf_top,$(HANDOFF_POST_TOP),$(HANDOFF_POST_TOP_GDS),$(HANDOFF_POST_KIT))
+
+# the constraints check on bad inputs, written from the partition's hand-off before the ECO
+handoff-selftest:
+	HANDOFF_DIR=$(HANDOFF_OUT)/pre/mrtf_lane HANDOFF_WORK=$(HANDOFF_OUT)/work/pre/mrtf_lane \
+		HANDOFF_SELFTEST=$(HANDOFF_OUT)/selftest $(HANDOFF_TOOLS) scripts/handoff.sh selftest
