@@ -159,4 +159,6 @@ report_clock_tree
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
+report_utilization "clock tree"
+
 save_stage 6_cts

@@ -36,6 +36,8 @@ estimate_parasitics -placement
 report_stage placed
 report_design_area
 
+report_utilization "placed"
+
 save_stage 5_place
 write_def [stage_file 5_place def]
 write_verilog [stage_file 5_place v]

@@ -72,6 +72,28 @@ proc open_stage {name} {
     set_dont_use $barred_cells
 }
 
+# Print the utilization as the floorplan defines it: standard cells with taps, without fill, over the
+# core less the SRAMs.
+proc report_utilization {label} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set sram_area 0.0
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set sram_area [expr {$sram_area + $area}]
+        } elseif {![string match FILLER* [$master getName]]} {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    puts [format "%s: core %.1f um2, SRAMs %.1f um2, cells with taps %.1f um2, utilization %.1f%%" \
+        $label $core_area $sram_area $cell_area [expr {100.0 * $cell_area / ($core_area - $sram_area)}]]
+}
+
 proc save_stage {name} {
     # Connect the supplies of cells that this stage added or swapped.
     global_connect

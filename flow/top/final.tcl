@@ -57,15 +57,23 @@ foreach inst [$block getInsts] {
     }
     regexp {_ASAP7_75t_(\w+)$} $name -> vt
     dict incr counts vt_$vt
-    dict incr counts logic
+    dict incr counts standard
     set inst_name [$inst getName]
-    if {[string match clkbuf* $inst_name] || [string match *_clock_delay* $inst_name]} { dict incr counts clock_buffers }
-    if {[string match hold* $inst_name]} { dict incr counts hold_buffers }
-    if {[string match *_repeater $inst_name]} { dict incr counts lane_repeaters }
+    if {[regexp {^(clkbuf|clock_trunk|clock_balance)} $inst_name]} {
+        dict incr counts function_clock
+    } elseif {[string match hold* $inst_name]} {
+        dict incr counts function_hold_buffers
+    } elseif {[regexp {^(input|output)\d+$} $inst_name]} {
+        dict incr counts function_port_buffers
+    } elseif {[regexp {(_repeater$|^load_slew|^max_length|^rebuffer|^split|^wire)} $inst_name]} {
+        dict incr counts function_repeaters
+    } else {
+        dict incr counts function_logic
+    }
 }
 dict for {key count} $counts { puts "final: cells $key $count" }
 puts [format "final: SLVT share %.1f%% of %d cells without taps" \
-    [expr {100.0 * [dict get $counts vt_SL] / [dict get $counts logic]}] [dict get $counts logic]]
+    [expr {100.0 * [dict get $counts vt_SL] / [dict get $counts standard]}] [dict get $counts standard]]
 puts [format "final: core %.1f um2, partitions %.1f um2, cells with taps %.1f um2, utilization %.1f%%" \
     $core_area $lane_area $cell_area [expr {100 * $cell_area / ($core_area - $lane_area)}]]
 
