@@ -158,6 +158,36 @@ close $report
 puts "flat: $unannotated unannotated nets, $dangling drivers without a load left out (annotation.rpt)"
 if {$unannotated > 0} { lappend problems "$unannotated unannotated nets" }
 
+# report clock latency and skew over every register
+# The latency of each register is the sign-off helper's own measure, midway between early and late, so the
+# figures are those that the port budgets count from. Each level is reported apart and all together.
+set clock_report [open $out_dir/clock.rpt w]
+foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure [get_name $clock]] name pins means
+    if {![dict size $pins]} {
+        lappend problems "no register latency for clock $name"
+        continue
+    }
+    set levels [dict create]
+    dict for {pin corners} $pins {
+        set time [expr {[lindex [dict values $corners] 0] * 1e12}]
+        set pin_name [get_full_name $pin]
+        set level [expr {[regexp {^(u_lane\d+)/} $pin_name -> lane] ? $lane : "top"}]
+        dict lappend levels $level $time
+        dict lappend levels all $time
+        puts $clock_report [format "%s %.1f" $pin_name $time]
+    }
+    foreach level [lsort [dict keys $levels]] {
+        set times [dict get $levels $level]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts [format "flat: clock %s %-8s %5d registers, latency %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+            $name $level [llength $times] $low $high $mean [expr {$high - $low}]]
+    }
+}
+close $clock_report
+
 # worst slack and total negative slack
 set figures [dict create \
     setup_wns [worst_slack -max] setup_tns [total_negative_slack -max] \
