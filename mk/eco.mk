@@ -4,7 +4,8 @@
 include tools/eco.mk
 
 .PHONY: kit kit-test kit-selftest banned-count banned-count-selftest \
-	lane-eco lane-eco-views lane-eco-gds top-eco-views top-eco top-eco-gds eco-frozen
+	lane-eco lane-eco-views lane-eco-gds top-eco-views top-eco top-eco-gds eco-frozen \
+	lane-eco-signoff top-eco-signoff check-floorplan-eco
 
 # updated kit, written from the installed one
 kit: $(KIT_DIR)/banned_cells.txt
@@ -81,3 +82,15 @@ top-eco-gds: top-eco lane-eco-gds
 eco-frozen: lane-eco top-eco
 	$(SIGNOFF_ECO_LANE)
 	$(SIGNOFF_ECO_TOP)
+
+# whole sign-off runs after the ECO, each level in a folder of its own
+lane-eco-signoff: lane-eco-gds
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_eco.toml --out build/signoff/mrtf_lane_eco
+
+top-eco-signoff: top-eco-gds
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_eco.toml --out build/signoff/mrtf_top_eco
+
+# floorplan, utilization, channel and threshold checks of the layouts after the ECO
+check-floorplan-eco: lane-eco top-eco
+	FLOORPLAN_CHECK_DIR=build/check/eco scripts/check_floorplan.sh eco $(ECO_LANE_DIR)/mrtf_lane.def \
+		$(ECO_LANE_FROM:.odb=.def) $(ECO_TOP_DIR)/mrtf_top.def

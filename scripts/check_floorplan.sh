@@ -83,9 +83,22 @@ case "${1:-}" in
         run_check lane "${2:-$LANE_DEF}" "$CHECK_DIR/lane.log" ;;
     top)
         run_check top "${2:-$TOP_DEF}" "$CHECK_DIR/top.log" ;;
+    eco)
+        # The ECO starts from the routed layout, so its utilization is held to within one point of the start's
+        # rather than to the placement target.
+        run_check lane "$3" "$CHECK_DIR/eco_start.log" > /dev/null
+        start=$(sed -n 's/^check utilization: PASS \([0-9.]*\)%.*/\1/p; s/^check utilization: FAIL \([0-9.]*\)%.*/\1/p' "$CHECK_DIR/eco_start.log")
+        if [ -z "$start" ]; then
+            echo "floorplan check: no utilization figure for the start layout $3"
+            exit 1
+        fi
+        echo "floorplan check: start layout $3 at $start% utilization"
+        FLOORPLAN_UTILIZATION="$start 1.0" run_check lane "$2" "$CHECK_DIR/eco_lane.log" || status=1
+        run_check top "$4" "$CHECK_DIR/eco_top.log" || status=1
+        exit "${status:-0}" ;;
     selftest)
         selftest "${2:-}" ;;
     *)
-        echo "usage: $0 lane|top [DEF] | selftest [GOOD_DEF]" >&2
+        echo "usage: $0 lane|top [DEF] | eco LANE_DEF START_LANE_DEF TOP_DEF | selftest [GOOD_DEF]" >&2
         exit 2 ;;
 esac

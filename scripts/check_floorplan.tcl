@@ -507,7 +507,8 @@ if {$level eq "lane"} {
         if {$free <= 0 || $cell_area == 0} { error "no cells or no free core area" }
         set utilization [expr {100.0 * $cell_area / $free}]
         set figure [format "%.1f%% (cells %.1f um2 over %.1f um2 of core less SRAMs)" $utilization $cell_area $free]
-        if {abs($utilization - 52.0) > 3.0} { error "$figure, outside 52 +- 3%" }
+        lassign [expr {[info exists ::env(FLOORPLAN_UTILIZATION)] ? $::env(FLOORPLAN_UTILIZATION) : "52.0 3.0"}] target margin
+        if {abs($utilization - $target) > $margin} { error "$figure, outside $target +- $margin%" }
         set figure
     }
 
