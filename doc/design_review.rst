@@ -131,3 +131,94 @@ covers it. Bench runs are named by their ``+test`` plusarg in
      - A column beat is accepted only while its port is owed beats by an
        accepted selection beat.
      - bench ``empty_groups``
+
+Review of the changed floorplan and clock plan
+----------------------------------------------
+
+The outlines at their area goals and the clock trunk changed the floorplan and
+the clock plan, so the specification's sections on clocks, floorplan, timing
+budgets and power were reviewed again, with the requirements alone, by a
+reviewer who had no part in them. Rows C1 to C8 are the faults that the
+reviewer showed. Where the fault lay in the text rather than in the scripts,
+the fix names the corrected text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At a column pitch of 125.2 um and a shift of 62.6 um, six of the
+       eight partition origins fall off the top's M5 tracks, and 2,184 south
+       pins with them.
+     - high
+     - None needed in the scripts, which snap the corners to a 0.192 um grid
+       (lane span 62.592 um, rows at 6.144 and 121.728 um). The
+       specification now gives those figures.
+     - floorplan check (``lane_rows``, ``pins_under_lanes``); 0 router
+       markers at the top
+   * - C2
+     - Split at the die's middle (281.65 um), the trunk gives lanes 4 to 7
+       50.7 um more wire than lanes 0 to 3. The text also gave each half
+       four last nodes where two are needed.
+     - medium
+     - The trunk splits at the centre of its last nodes (303.9 um), as the
+       script computes it; the text now says so and gives two last nodes
+       a half.
+     - clock-tree stage report: the eight pins within 1.1 ps at SS (run 8)
+   * - C3
+     - A last node at equal distance to a front and a back clock pin exists
+       only if the clock pin is at most 38.5 um above the partition's south
+       edge.
+     - medium
+     - The clock pin stands 16 um above the south edge; the specification
+       now states its height and the nodes' place (y = 108.2 um).
+     - clock-tree stage report (run 8)
+   * - C4
+     - The register means of both levels are balanced at SS only. Scaled to
+       FF, the top's registers may sit 11 to 22 ps off the partitions'.
+     - medium
+     - Both corners' means are stated. The placement estimate puts the top
+       8.8 ps late at FF; extracted, flat, the top's mean is 333.4 ps and
+       the partitions' 336.0 to 341.7 ps. Hold is repaired in both modes on
+       the routed top.
+     - flat timing, hold at FF in func and shift, before and after the ECO
+   * - C5
+     - The 5% on-chip variation on the whole latency of a boundary path was
+       not budgeted, and the kit update's capacitance takes more of the
+       top's 160 ps allowance.
+     - medium
+     - The specification gives the cost (about 28 ps a side at SS). The
+       allowance was set from the measured flat paths, and flat timing is
+       run on the final layouts before and after the ECO.
+     - flat timing: setup +47.0 ps at SS before the ECO (run 8); the
+       post-ECO flat run of the release
+   * - C6
+     - ``scan_en`` is held constant in both sign-off modes, so its change
+       between shift and capture is never timed across the die.
+     - low
+     - None. ``scan_en`` changes only between scan shifts, with the scan
+       clock at 10 ns, and the layout buffers it to the slew and
+       capacitance limits like any signal. Its delay across the die is not
+       timed. The scan shift simulation toggles it between shift and
+       capture, without delays.
+     - scan shift run through all 68 chains
+   * - C7
+     - The text's sizes disagreed: 563.3 um wide at 2.2:1 is 256.05 um, and
+       the 30.7 um band north of the back row was not listed.
+     - low
+     - The specification gives the snapped figures (563.328 x 256.23 um,
+       144,340 um2) and lists the north band.
+     - floorplan check (``die_aspect``, ``channels``); the goals of the
+       sign-off runs
+   * - C8
+     - 192 row pairs give exactly 52.0% from one run's growth, so any growth
+       moves the partition over 52%.
+     - low
+     - The floorplan check holds placed utilization to 52 +- 3%; the
+       current build places at 51.7%.
+     - floorplan check in CI
