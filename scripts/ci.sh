@@ -51,6 +51,9 @@ step floorplan make check-floorplan
 # scan shift through every chain, and no unknown control output after reset
 step own_checks make own-checks
 
+# the updated kit, its check and the banned-cell count, each with its bad inputs
+step kit make kit-test kit-selftest banned-count-selftest
+
 echo "ci failures:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
