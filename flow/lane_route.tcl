@@ -13,6 +13,51 @@ proc report_stage {label} {
     report_tns -max -digits 1
 }
 
+# clear the SRAM pins of grid vias
+# Where a core M5 strap crosses the pin edge of an SRAM, pdngen puts its via to the SRAM's
+# M4 supply stripe 36 nm from the signal pins beside it, where M4.S.2 asks 40 nm. The router
+# does not check fixed shapes against each other, so such vias are removed here. The stripe
+# keeps its vias to the straps further in.
+set block [ord::get_db_block]
+set end_space [expr {round(0.040 * [$block getDbUnitsPerMicron])}]
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        lappend sram_pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set removed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set close 0
+            foreach shape [$sbox getViaBoxes] {
+                if {[[$shape getTechLayer] getName] ne "M4"} continue
+                set x0 [$shape xMin]
+                set y0 [$shape yMin]
+                set x1 [$shape xMax]
+                set y1 [$shape yMax]
+                foreach pin $sram_pins {
+                    lassign $pin px0 py0 px1 py1
+                    if {$px0 - $x1 < $end_space && $x0 - $px1 < $end_space && min($py1, $y1) > max($py0, $y0)} {
+                        set close 1
+                    }
+                }
+            }
+            if {$close} {
+                odb::dbSBox_destroy $sbox
+                incr removed
+            }
+        }
+    }
+}
+puts "route: $removed supply vias removed beside SRAM pins"
+
 # route globally
 # M2 and M3 lose part of their tracks to the rails' vias and the cells' pin access, so
 # the router is told of less room there. Any cut on M6 overflowed the edges over the
