@@ -26,7 +26,8 @@ ECO_TOP_LANE_LEF ?= $(TOP_BUILD)/views/mrtf_lane.lef
 # mode constraints, func and shift of each level
 ECO_SDC_DIR  ?= constraints
 # tools/eco_hooks.tcl holds the router's own repair options that the ECO stages call
-ECO_ENV       = PLATFORM_DIR=$(KIT_DIR) ROUTER_HOOKS=tools/router_hooks.tcl ECO_HOOKS=tools/eco_hooks.tcl \
+ECO_ENV       = PLATFORM_DIR=$(KIT_DIR) ECO_START_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+                ROUTER_HOOKS=tools/router_hooks.tcl ECO_HOOKS=tools/eco_hooks.tcl \
                 ECO_SDC_DIR=$(ECO_SDC_DIR)
 PNR_ECO       = $(PNR) -threads $(LAYOUT_THREADS) -no_splash -exit
 ECO_LANE      = $(ECO_ENV) LANE_BUILD=$(ECO_LANE_DIR) ECO_FROM=$(ECO_LANE_FROM) ECO_DIR=$(ECO_LANE_DIR) \
