@@ -99,7 +99,7 @@ lane-timing: lane-final
 		--out build/signoff/lane_timing
 
 lane-signoff: lane-gds lane-views
-	$(SIGNOFF_LANE)
+	$(SIGNOFF_LANE) $(SIGNOFF_FLAGS)
 
 # partition: constraints, macros and supplies of the placed database
 lane-checks: lane-place
@@ -193,7 +193,7 @@ top-timing: top-final
 	$(SIGNOFF_TOP) --only slack,electrical,clocks,sdc,constrained,exceptions --out build/signoff/top_timing
 
 top-signoff: top-gds
-	$(SIGNOFF_TOP) --out build/signoff/mrtf_top
+	$(SIGNOFF_TOP) --out build/signoff/mrtf_top $(SIGNOFF_FLAGS)
 
 # constraints and taps before routing, by the sign-off command
 early: early-lane early-top
@@ -290,8 +290,14 @@ flat-timing-selftest:
 # Whole sign-off of every level, with the project's own checks
 # ---------------------------------------------------------------------------
 
-.PHONY: signoff
+# SIGNOFF_FLAGS=--record writes each whole run's figures into runs/signoff.csv.
+.PHONY: signoff release
 signoff:
 	scripts/signoff_all.sh
+
+# the release bars on both levels after the ECO, once their figures are recorded
+release:
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_eco.toml --release --out build/signoff/release_lane
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_eco.toml --release --out build/signoff/release_top
 include mk/eco.mk
 include mk/handoff.mk

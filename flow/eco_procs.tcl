@@ -183,6 +183,11 @@ proc report_scenes {label} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# Return the worst setup slack of both modes at the slow corner.
+proc worst_setup {} {
+    expr {min([worst_slack -max -scene slow], [worst_slack -max -scene shift_slow])}
+}
+
 # Return the least of setup slack less its margin and hold slack less its margin over every scene.
 proc shortfall {setup_margin hold_margin} {
     set worst {}

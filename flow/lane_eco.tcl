@@ -32,22 +32,31 @@ set found [find_banned $banned]
 report_banned found $found
 replace_banned $found
 
-# time the routed partition
+# time the routed partition before the update
+# The ECO keeps the setup slack that the layout had on the installed kit's extraction, so that the update
+# costs no margin, and at least the margin of the routing stage. The constraints are read on those wires
+# and keep their reference register when the wires are extracted again with the updated rules.
 define_process_corner -ext_model_index 0 X
-extract_for_timing $rules
+extract_for_timing $::env(ECO_START_RULES)
 read_modes $design $sdc_dir
+extract_for_timing $::env(ECO_START_RULES)
+report_scenes start
+set setup_margin [expr {max(10.0, [worst_setup])}]
+puts [format "eco: setup margin %.1f ps, the slack before the update" $setup_margin]
+
+# time it at the new capacitance
 extract_for_timing $rules
 report_scenes before
 
 # repair on the extracted wires
-# Setup keeps 10 ps and hold 8 ps, as at routing. The wires are not extracted between the repairs of a round,
+# Hold keeps 8 ps, as at routing. The wires are not extracted between the repairs of a round,
 # because the nets that a repair changes lose their wires and would read as open.
 set fillers {}
 foreach vt {L R SL} {
     lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 remove_fillers
-eco_rounds 3 10 8 $eco_dir 1800 $rules
+eco_rounds 3 $setup_margin 8 $eco_dir 1800 $rules
 check_routing $eco_dir/eco_route_check.rpt
 set after [layout_state]
 

@@ -85,10 +85,10 @@ eco-frozen: lane-eco top-eco
 
 # whole sign-off runs after the ECO, each level in a folder of its own
 lane-eco-signoff: lane-eco-gds
-	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_eco.toml --out build/signoff/mrtf_lane_eco
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_eco.toml --out build/signoff/mrtf_lane_eco $(SIGNOFF_FLAGS)
 
 top-eco-signoff: top-eco-gds
-	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_eco.toml --out build/signoff/mrtf_top_eco
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_eco.toml --out build/signoff/mrtf_top_eco $(SIGNOFF_FLAGS)
 
 # floorplan, utilization, channel and threshold checks of the layouts after the ECO
 check-floorplan-eco: lane-eco top-eco

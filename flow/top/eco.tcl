@@ -27,15 +27,24 @@ set found [find_banned $banned]
 report_banned found $found
 replace_banned $found
 
-# time the routed top
+# time the routed top before the update
+# The ECO keeps the setup slack that the layout had on the installed kit's extraction, so that the update
+# costs no margin, and at least the margin of the routing stage. The constraints are read on those wires
+# and keep their reference register when the wires are extracted again with the updated rules.
 define_process_corner -ext_model_index 0 X
-extract_for_timing $rules
+extract_for_timing $::env(ECO_START_RULES)
 read_modes $design $sdc_dir
+extract_for_timing $::env(ECO_START_RULES)
+report_scenes start
+set setup_margin [expr {max(0.0, [worst_setup])}]
+puts [format "eco: setup margin %.1f ps, the slack before the update" $setup_margin]
+
+# time it at the new capacitance
 extract_for_timing $rules
 report_scenes before
 
 # repair on the extracted wires
-# Setup keeps 0 ps and hold 3 ps, and global routing has the layer adjustments and strap columns, as at
+# Hold keeps 3 ps, and global routing has the layer adjustments and strap columns, as at
 # routing. The wires are not extracted between the repairs of a round, because the nets that a repair changes
 # lose their wires and would read as open.
 set fillers {}
@@ -47,7 +56,7 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0
 block_strap_columns
-eco_rounds 3 0 3 $report_dir 2400 $rules
+eco_rounds 3 $setup_margin 3 $report_dir 2400 $rules
 check_routing $report_dir/eco_route_check.rpt
 set after [layout_state]
 
