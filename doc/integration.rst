@@ -31,7 +31,7 @@ Pins
 Every lane, page-statistics and skip pin is on the south edge in the order
 of the specification's pin table, lane 0 at the west end. Clock, reset, test
 and scan pins are on the west edge. The hand-off views carry the exact pin
-positions.
+positions, and ``mrtf_top_pins.txt`` lists them in order (see `Pin order`_).
 
 Timing
 ------
@@ -53,4 +53,408 @@ Power
 -----
 
 The block's supplies are ``VDD`` and ``VSS`` on M9 straps. The block's share
-of the static drop is 2.0% at the top and 1.0% in each partition.
+of the static drop is 2.0% (14 mV at 0.7 V) at the top and 1.0% in each
+partition. These shares hold only if you feed the M9 straps from bumps at
+least as dense as the plan below.
+
+Bump plan
+~~~~~~~~~
+
+The grid is designed for the bumps of the chip that places the block, and the
+drop analysis feeds the block at those bumps and nowhere else. Each rail's
+bumps stand on a 50 um grid, and the ``VSS`` grid is offset from the ``VDD``
+grid by half a pitch in both directions. The rails then interleave, each
+rail's bump standing at the centre of the other rail's 50 um cell, and the
+16 um pads of the two rails keep 9 um apart in x and in y. Inside each array
+no point is more than 35 um from a bump of the rail, but the south strip lies
+45 to 50 um below the first ``VSS`` row, and the die's west end 25 um and more
+from the first column of either rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - First bump (x, y)
+     - Pitch
+     - Pad
+     - Bumps over the die
+   * - ``VDD``
+     - 25 um, 25 um
+     - 50 um
+     - 16 um
+     - 55 (11 x 5)
+   * - ``VSS``
+     - 50 um, 50 um
+     - 50 um
+     - 16 um
+     - 55 (11 x 5)
+
+A pad connects every M9 strap of its rail that passes under it. The analysis
+models this as three points 5.3 um apart along each such strap.
+
+Current budget
+~~~~~~~~~~~~~~
+
+Each partition counts with the power of its own sign-off run at the workload,
+and the top's cells with the top's workload at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current at 0.7 V
+   * - Eight partitions at 29.5 mW
+     - 235.9 mW
+     - 337 mA
+   * - Port and hold buffers in the south strip
+     - 2.7 mW
+     - 3.9 mA
+   * - Top logic, clock, repeaters and hold buffers elsewhere
+     - 2.2 mW
+     - 3.2 mA
+   * - Total
+     - 241 mW
+     - 344 mA
+
+Each bump carries 6.3 mA on average. A bump whose 50 x 50 um cell lies over a
+partition carries 9.0 mA, since a partition draws 42 mA from 11,740 um2.
+
+Straps
+~~~~~~
+
+M9 carries a bump's current along y and M8 along x. Both are 2.0 um wide, the
+widest that the deck allows on either layer.
+
+The M9 straps alternate between the rails every 5 um, and each rail's straps
+are 10 um apart (``VSS`` at 5 um, ``VDD`` at 10 um, and so on). With this
+pitch two straps of a rail pass under every pad of that rail, 5 um either side
+of its centre, so each bump feeds two straps. The M9 sheet of one rail is
+0.401 x 10 / 2.0 = 2.0 ohm a square along y. Over a partition the router
+loses M7 under every strap column, 40% of the tracks, which leaves 9.4 tracks
+a um where a back-row lane needs 5.8 (364 wires over its 62.6 um span).
+
+M8 can only lie between the M6 pairs. A stacked via from M9 lands on every M6
+strap that an M9 strap of its rail crosses, and an M8 strap must stay 1.0 um
+from the stacks' M8 landings. The 4.7 um gap between two pairs leaves room for
+one 2.0 um strap, so the M8 straps alternate between the rails every 5.4 um,
+10.8 um apart on each rail. The M8 sheet of one rail is 2.2 ohm a square
+along x. Over the partitions the M8 straps are placed from each partition's
+origin, and elsewhere from the core's.
+
+For a bump cell over a partition (9.0 mA) this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate
+   * - M9, the five straps of the cell carrying 1.8 mA each over 25 um
+     - 2.3 mV
+   * - M8, the three straps not under the pad fed over up to 15 um
+     - 1.8 mV
+   * - Stacked vias, 220 a rail under a partition at 3.1 ohm each
+     - 0.6 mV
+   * - Total
+     - 4.7 mV (0.7%)
+
+The sign-off analysis, with its crowding at the feed points and the die
+edges, reads 10.7 mV (1.53%) on ``VDD`` and 10.0 mV (1.43%) on ``VSS``. The
+worst nodes are at the partitions' supply pins and in the channels.
+
+The south strip under the front partitions has one M6 pair, at 0.8 and 1.2 um,
+and a stacked via from every M9 strap lands on it. One ``VSS`` M8 strap runs
+along the strip, 1.0 um clear of the partitions' halo.
+
+The partition's own analysis is fed where the stacks land on its M6 straps.
+``flow/top/bump_sources.py --landing u_lane0`` writes these points from the
+top's final DEF, and ``flow/top/bump_sources.py`` the bump feed points of the
+top. Write both again whenever the M9 pitch or the floorplan changes.
+
+Hand-off views
+--------------
+
+Both levels are handed over as one set of views for each state of the
+layout. ``make handoff`` writes the views of ``mrtf_lane`` and ``mrtf_top``
+before the kit update ECO into ``build/handoff/pre/LEVEL/`` and after it into
+``build/handoff/post/LEVEL/``. Each view is written from the final routed
+database of its level. The top is timed with the partition's views of the same
+set, so the two levels of one set agree. A level's folder is moved into place
+only once all its parts and the constraints check have passed, and a missing
+input stops the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Source
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - the routed database and its DEF
+     - copied from the final stage (``8_final``, ``11_final``) or from the ECO
+   * - ``LEVEL.gds``
+     - the merged layout, the partitions and the kit's cells included
+     - copied from ``make lane-gds`` and ``make top-gds``, or their ECO
+       counterparts
+   * - ``LEVEL.lef``
+     - the abstract
+     - ``write_abstract_lef -bloat_occupied_layers``, as in ``make lane-views``
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing views of mode ``func``
+     - ``write_timing_model``, one corner a session
+   * - ``LEVEL.v``
+     - the netlist without supply pins, fill and taps
+     - ``write_verilog``
+   * - ``LEVEL_pg.v``
+     - the netlist with ``VDD`` and ``VSS`` on each cell, taps included,
+       fill left out
+     - ``write_verilog -include_pwr_gnd``
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics of the routed wires, the same in all three
+     - ``extract_parasitics`` with the kit's ``rcx_patterns.rules``
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints that read without the sign-off command
+     - ``write_sdc`` after the budgets are resolved on the layout
+   * - ``LEVEL_pins.txt``
+     - the pin order
+     - the routed database
+   * - ``sources.txt``, ``SHA1SUMS``
+     - the database, kit, constraints and commit that the set came from, and
+       a checksum of each file
+     - the hand-off run
+
+Use ``LEVEL.v`` with the Liberty views and SPEF for timing, simulation and
+equivalence. Use ``LEVEL_pg.v`` for LVS and power-aware simulation. It keeps the
+taps, because they tie the wells, and leaves out the fill cells, which hold no
+device.
+
+The timing views are made from the stand-alone ``func`` constraints without
+``set_driving_cell``, because ``write_timing_model`` counts a port's driving cell
+into each arc. Each corner is written in a separate session, because with
+several corners loaded all views take the slow corner's clock-to-output.
+The top's views contain the partitions as Liberty cells. Mode ``shift`` has no
+timing view. Time it with the netlist, the SPEF and ``LEVEL_shift.sdc``.
+
+The kit has one set of extraction rules for all corners. The layout is
+therefore extracted once, and the three SPEF files hold the same parasitics,
+as a comment below the header of each file says. The sign-off command times
+all corners with the same rules.
+
+Pin order
+~~~~~~~~~
+
+``LEVEL_pins.txt`` lists each signal port in the order in which it stands
+along the die edge, with its edge, its index along that edge, its direction,
+its layer and the centre of its pin in um. The index counts from the west end
+of the south and north edges and from the south end of the west and east edges.
+The supplies follow as comments, with their layers and the number of their
+shapes. The file is written from the routed database, so it is the order that
+the layout has, not the one that was asked for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - South edge
+     - East edge
+     - West edge
+   * - ``mrtf_lane``
+     - 364 lane pins on M5
+     - 96 pins on M4 (``cfg_``, clock, reset and scan)
+     -
+   * - ``mrtf_top``
+     - 2,982 pins on M5, lane 0 at index 0 to lane 7 at index 2,911, then the
+       page-statistics and skip ports
+     -
+     - 141 pins on M4 (clocks, reset, test and scan)
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints count the port budgets from the mean clock arrival at
+the registers, which a helper of the sign-off command measures when the SDC is
+read. ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc`` carry the same budgets
+resolved on the final layout. The layout is read at SS, TT and FF at once, its
+wires are extracted, and the clocks are propagated. All input and output
+delays are then written with ``-reference_pin`` on the clock pin of one
+register, which lies within 1.1 ps of the mean arrival at every corner. The
+SDC sets ``set_propagated_clock``, so you must time it with the routed clock
+tree and parasitics.
+
+The reference register is chosen among the registers with no clock gate on
+their clock path. An STA that holds a gate's test enable at 1, as mode
+``shift`` does, passes no clock edge through the gate, and it silently drops
+the budgets that count from a register behind one. For the partition, the
+sign-off command's helper once picked ``u_config.gen_summary[0].minimum[12]``,
+which is such a register.
+
+.. list-table:: Reference registers (layouts of commit ``1b473e7``)
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Reference register
+     - Mean arrival at SS, TT, FF
+   * - ``mrtf_lane``
+     - ``func``, ``shift``
+     - ``u_bloom.entry_age2[0]``
+     - 221.8, 164.5, 132.5 ps (225.0, 166.7, 134.2 ps after the ECO)
+   * - ``mrtf_top``
+     - ``func``
+     - ``u_pstat.low_value[51]``
+     - 502.2, 381.0, 312.0 ps
+   * - ``mrtf_top``
+     - ``shift``
+     - ``u_pstat.low_value[51]``
+     - 504.8, 381.2, 310.6 ps
+
+Each SDC is checked in a new STA session that reads the hand-off netlist,
+Liberty and SPEF of one corner, for SS, TT and FF in turn, and loads nothing
+of the sign-off command. The check fails on any error or warning while the
+netlist, the SDC or the SPEF is read, on any name of the sign-off command in
+the SDC, and on a reference pin that no clock edge reaches.
+``make handoff-selftest`` shows it failing on three bad inputs: an SDC that
+names a port the netlist lacks, the project's ``func`` SDC, which still calls
+the helper, and a ``shift`` SDC whose reference register is behind a clock
+gate.
+
+Clock entry and latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters the top on the west edge (M4, index 0, 123.80 um from the
+south-west corner), and ``scan_clk`` beside it (index 1, 124.62 um). The clock
+mux stands between them, and a trunk from its output reaches the eight
+partitions' ``clk`` pins, which stand on each partition's east edge (M4, index
+78, 16.00 um above its south-east corner). The top's own registers hang on a
+separate tree from the same mux output, balanced to the partitions'
+registers.
+
+The latency below counts from the ``clk`` port to the clock pins of the
+level's registers, with no driving cell at the port. Each register counts
+midway between its early and late arrival. The figures were measured by
+``make handoff`` on the layouts of commit ``1b473e7``, before and after the ECO.
+
+.. list-table:: Clock latency from the clk port
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Registers
+     - Least, mean, most before the ECO
+     - After the ECO
+   * - ``mrtf_lane``
+     - SS
+     - 4,630
+     - 200.4, 207.1, 221.7 ps
+     - 203.8, 210.2, 225.2 ps
+   * - ``mrtf_lane``
+     - FF
+     - 4,630
+     - 120.1, 125.6, 135.1 ps
+     - 121.7, 127.3, 136.9 ps
+   * - ``mrtf_top``
+     - SS
+     - 1,870
+     - 455.6, 488.6, 496.2 ps
+     - 464.7, 497.6, 505.1 ps
+   * - ``mrtf_top``
+     - FF
+     - 1,870
+     - 282.5, 305.5, 311.1 ps
+     - 288.0, 311.2, 316.6 ps
+
+At the top the partitions' ``clk`` pins are reached at 276.1 to 278.2 ps (SS)
+and 177.9 to 180.0 ps (FF), 283.1 to 285.4 ps and 182.2 to 184.6 ps after the
+ECO. The partition's own latency adds to that, so its registers stand within a
+few ps of the top's registers. The mean arrival of the budgets is 15 to 19 ps
+later than the mean in the table, because the constraints drive ``clk`` with
+``BUFx2_ASAP7_75t_R``.
+
+Kit update
+----------
+
+The block is moved to an update of the ASAP7 kit by an ECO on the routed
+layouts of both levels. The update bans every xp33 cell at all three
+thresholds and every SLVT flop, and raises the wire capacitance per unit length
+by 10% on M1 to M3 and by 6% on M4 to M7. Resistance, the SRAM's views and the
+cells' GDS are unchanged.
+
+The updated kit
+~~~~~~~~~~~~~~~
+
+``make kit`` writes the updated kit into ``build/kit/`` from the installed
+platform. It has the layout of the platform folder, so the layout scripts read
+it as ``PLATFORM_DIR``. It is never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change from the installed kit
+   * - ``lib/NLDM/``
+     - the Liberty of every cell group, threshold and corner without the
+       banned cells, so that repair can't choose them and a netlist that holds
+       one can't be linked
+   * - ``lef/``
+     - the cell LEFs without the banned macros, and the technology LEF as
+       installed, since it holds no capacitance
+   * - ``setRC.tcl``
+     - each layer's ``set_layer_rc`` capacitance times its factor, and both
+       ``set_wire_rc`` estimates times 1.10
+   * - ``rcx_patterns.rules``
+     - the coupling and fringe columns of the tables of M1 to M7 times the
+       layer's factor, every resistance as installed
+   * - ``banned_cells.txt``
+     - the 107 banned masters, one a line
+
+``make kit-test`` compares the written kit with the installed one, layer by
+layer and cell by cell, and fails on any difference, an unparsed line or a
+missing file. ``make kit-selftest`` damages a copy of the kit in each of the
+ways listed in ``tests/cases/kit/faults.txt`` and expects the check to fail on
+each. ``make banned-count`` counts banned instances in the netlists, and
+``make banned-count-selftest`` shows it failing on a netlist that holds one.
+
+The ECO
+~~~~~~~
+
+``make lane-eco`` and ``make top-eco`` run the ECO on the routed databases
+that the make targets rebuild from the frozen RTL and scripts. Each stage
+counts and swaps banned instances (none were found at either level), then
+times the layout twice: on the installed kit's extraction rules, and on the
+updated ones. It repairs, in place and in func and shift at once, until setup
+at the new capacitance is back to the slack the layout had before the update,
+and hold keeps the routing stage's margin (8 ps in the partition, 3 ps at the
+top). Repair only sizes cells and adds buffers. The changed nets are routed
+again incrementally, and the stage stops with an error if a banned cell is
+left, or if the outline, a pin, an SRAM or a partition has moved. The top's ECO
+reads the partition's views after its ECO (``make top-eco-views``), and stops
+if the partition's abstract changed.
+
+.. list-table:: ECO on the layouts of commit ``1b473e7`` (the stages' own extraction)
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS before the update
+     - At the new capacitance
+     - After the ECO
+     - Hold at FF after
+     - Changes
+   * - ``mrtf_lane``
+     - 37.4 ps
+     - 29.0 ps
+     - 37.7 ps
+     - 11.5 ps
+     - 21 cells resized, 5 moved, 45 nets routed again
+   * - ``mrtf_top``
+     - 42.4 ps
+     - 31.9 ps
+     - 44.4 ps
+     - 6.5 ps
+     - 2 cells resized, 9 nets routed again
+
+Each level's ECO is signed off by its own configuration
+(``signoff/mrtf_lane_eco.toml``, ``signoff/mrtf_top_eco.toml``). It includes the
+level's locked limits and the settings that it shares with the pre-ECO
+configuration, takes the updated kit's LEFs, Liberty and extraction rules,
+holds ports, pins, pin order, outline, logic and the clock tree to the pre-ECO
+DEF, and allows no removed cell and at most 1,000 added or moved cells.
