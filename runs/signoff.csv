@@ -5,34 +5,71 @@ mrtf_lane,bench_load_group0_rows_per_cycle,0.797
 mrtf_lane,bench_load_rows_per_cycle,0.984
 mrtf_lane,bench_page_latency_cycles,4
 mrtf_lane,bench_row_latency_cycles,8
-mrtf_lane,cell_area_um2,3473.99
-mrtf_lane,core_area_um2,11857.2
-mrtf_lane,die_area_um2,11858.8
+mrtf_lane,cell_area_um2,3448.37
+mrtf_lane,core_area_um2,11734.9
+mrtf_lane,die_area_um2,11736.6
 mrtf_lane,excepted_endpoints,0
 mrtf_lane,exceptions,2
-mrtf_lane,hold_slack_ns,0.009766
+mrtf_lane,hold_slack_ns,0.011008
 mrtf_lane,period_ns,0.9375
-mrtf_lane,power_mw,29.4854
-mrtf_lane,setup_slack_ns,0.027316
-mrtf_lane,synth_cells,19734
+mrtf_lane,power_mw,29.5721
+mrtf_lane,setup_slack_ns,0.0468
+mrtf_lane,synth_cells,19698
 mrtf_lane,timed_endpoints,19842
-mrtf_lane,wire_length_um,198365
+mrtf_lane,wire_length_um,192419
+mrtf_lane_eco,bench_cycles,1925
+mrtf_lane_eco,bench_lane_rows_per_cycle,1
+mrtf_lane_eco,bench_load_group0_rows_per_cycle,0.797
+mrtf_lane_eco,bench_load_rows_per_cycle,0.984
+mrtf_lane_eco,bench_page_latency_cycles,4
+mrtf_lane_eco,bench_row_latency_cycles,8
+mrtf_lane_eco,cell_area_um2,3448.8
+mrtf_lane_eco,core_area_um2,11734.9
+mrtf_lane_eco,die_area_um2,11736.6
+mrtf_lane_eco,excepted_endpoints,0
+mrtf_lane_eco,exceptions,2
+mrtf_lane_eco,hold_slack_ns,0.01116
+mrtf_lane_eco,period_ns,0.9375
+mrtf_lane_eco,power_mw,29.6395
+mrtf_lane_eco,setup_slack_ns,0.042343
+mrtf_lane_eco,synth_cells,19698
+mrtf_lane_eco,timed_endpoints,19842
+mrtf_lane_eco,wire_length_um,192427
 mrtf_top,bench_cycles,1925
 mrtf_top,bench_lane_rows_per_cycle,1
 mrtf_top,bench_load_group0_rows_per_cycle,0.797
 mrtf_top,bench_load_rows_per_cycle,0.984
 mrtf_top,bench_page_latency_cycles,4
 mrtf_top,bench_row_latency_cycles,8
-mrtf_top,cell_area_um2,2177.09
-mrtf_top,core_area_um2,150746
-mrtf_top,die_area_um2,150902
+mrtf_top,cell_area_um2,1965.76
+mrtf_top,core_area_um2,144189
+mrtf_top,die_area_um2,144342
 mrtf_top,excepted_endpoints,4
 mrtf_top,exceptions,8
-mrtf_top,hold_slack_ns,-0.00254
+mrtf_top,hold_slack_ns,0.008475
 mrtf_top,max_delays_ns,0.5
 mrtf_top,period_ns,0.9375
-mrtf_top,power_mw,241.16
-mrtf_top,setup_slack_ns,0.007089
+mrtf_top,power_mw,241.759
+mrtf_top,setup_slack_ns,0.058626
 mrtf_top,synth_cells,5503
 mrtf_top,timed_endpoints,14860
-mrtf_top,wire_length_um,371871
+mrtf_top,wire_length_um,365801
+mrtf_top_eco,bench_cycles,1925
+mrtf_top_eco,bench_lane_rows_per_cycle,1
+mrtf_top_eco,bench_load_group0_rows_per_cycle,0.797
+mrtf_top_eco,bench_load_rows_per_cycle,0.984
+mrtf_top_eco,bench_page_latency_cycles,4
+mrtf_top_eco,bench_row_latency_cycles,8
+mrtf_top_eco,cell_area_um2,1965.85
+mrtf_top_eco,core_area_um2,144189
+mrtf_top_eco,die_area_um2,144342
+mrtf_top_eco,excepted_endpoints,4
+mrtf_top_eco,exceptions,8
+mrtf_top_eco,hold_slack_ns,0.006366
+mrtf_top_eco,max_delays_ns,0.5
+mrtf_top_eco,period_ns,0.9375
+mrtf_top_eco,power_mw,242.427
+mrtf_top_eco,setup_slack_ns,0.055449
+mrtf_top_eco,synth_cells,5503
+mrtf_top_eco,timed_endpoints,14860
+mrtf_top_eco,wire_length_um,365800
