@@ -91,3 +91,63 @@ named in its record.
      - 0 router markers; DRC 30 M4.S.2 inside a partition
      - 2,605
      - `top closing round <006-top-closing.rst>`_
+   * - 7
+     - both
+     - outlines at their goals, placed to routed
+     - +35.3 (partition, flow)
+     - 0
+     - +11.3 (FF, flow)
+     - 0
+     - not run
+     - 3,516 (partition), 2,200 (top)
+     - `outlines <007-outlines.rst>`_
+   * - 8
+     - both
+     - clock trunk, budgets, shift hold; timing groups and flat timing
+     - +46.8 partition, +54.0 top, +47.0 flat (sign-off, SS)
+     - 0
+     - +11.0, +5.6, +6.7 flat (FF)
+     - 0
+     - not run
+     - 2,200 (top)
+     - `clock trunk <008-clock-trunk.rst>`_
+   * - 9
+     - both
+     - wells and M4 spacing
+     - unchanged
+     - 0
+     - unchanged
+     - 0
+     - 0 M4.S.2 (kit deck, whole partition)
+     - 3,516 (partition)
+     - `physical verification <009-physical-verification.rst>`_
+   * - 10
+     - top
+     - power grid; drop analysis
+     - +42.4 (flow)
+     - 0
+     - +8.9 (FF, flow)
+     - 0
+     - sampled, 0 judged
+     - 2,259
+     - `power grid <010-power-grid.rst>`_
+   * - 11
+     - both
+     - kit update ECO, whole sign-off on the updated kit
+     - +42.3 partition, +55.4 top (sign-off, SS)
+     - 0
+     - +11.2, +6.4 (FF)
+     - 0
+     - 0 judged
+     - 3,517 (partition), 2,259 (top)
+     - `kit update ECO <011-kit-update-eco.rst>`_
+   * - 12
+     - both
+     - release: make signoff from a clean checkout, make release
+     - +46.8, +58.6 before the ECO; +42.3, +55.4 after (sign-off, SS)
+     - 0
+     - +11.0, +8.5 before; +11.2, +6.4 after (FF)
+     - 0
+     - 0 judged at every level
+     - 3,516 (partition), 2,259 (top)
+     - `release 1.0 <012-release.rst>`_

@@ -6,71 +6,87 @@ cycle, builds a composite key of up to four columns, and passes or rejects the
 row by a blocked Bloom filter and a min-max range check. The top also prunes
 whole pages from their statistics before they are decoded. It is built in
 ASAP7 at 1.066 GHz (937.5 ps) as one partition, `mrtf_lane` with eight
-256x64 SRAMs, placed eight times under the top `mrtf_top`.
+256x64 SRAMs, placed eight times under the top `mrtf_top`, and moved to an
+update of the kit by an ECO.
 
-The design is **not signed off**: the partition passes the whole sign-off run;
-the top is routed and has a GDS, and misses drop, one DRC rule, one LVS item
-and 2.5 ps of hold (see [Status](#status)).
+**Release 1.0** is commit `a1e1730`, and its layouts are those of commit
+`1b473e7`. One `make signoff` from a clean checkout gave `SIGNOFF PASS` for
+both levels before and after the kit update ECO, with every own check
+passing, and `make release` passed the release bars on both post-ECO
+configurations (run 12). Nothing stands in the pending list.
 
 ![Routed top: eight partitions in two staggered rows, the back row's lane wires on M7 over the front row](doc/images/mrtf_top.png)
 
-*The routed top (run 5 floorplan), drawn by `make top-route-picture`: lanes 0,
-2, 4 and 6 in the front row, 1, 3, 5 and 7 in the back row, the pin strip
-along the south edge.*
+*The routed top of commit `1b473e7`, drawn by `make top-route-picture`: lanes
+0, 2, 4 and 6 in the front row, 1, 3, 5 and 7 in the back row, the top logic
+in the front row's east region, the pin strip along the south edge.*
 
 ## Targets and results
 
-Partition figures come from its whole sign-off run (run 4, commit `1359de9`),
-top figures from the top's whole sign-off run of run 6 (commit `745a909`).
-Runs are recorded in [runs/](runs/). Slack is at SS (setup) and FF (hold) with
-5% on-chip variation, in both modes.
+Every figure comes from the release run of commit `1b473e7` (runs 11 and 12
+in [runs/](runs/)): the whole sign-off run of each configuration, before the
+ECO on the installed kit and after it on the updated kit, and the project's
+own checks on the same layouts. Slack is at SS (setup) and FF (hold) with 5%
+on-chip variation, in both modes.
 
-| Target | Limit | Partition | Top | Run |
-|---|---|---|---|---|
-| Clock period | 0.938 ns | 937.5 ps | 937.5 ps | 4, 6 |
-| Setup slack | 0 | +27.3 ps | met | 4, 6 |
-| Hold slack | 0 | +9.8 ps | -2.5 ps (shift, FF, 2 ports) | 4, 6 |
-| Static IR drop | 1.0% / 2.0% | 0.58% | 7.70% VDD, 12.66% VSS | 4, 6 |
-| Router markers, DRC | 0 | 0, 0 | 0 markers; 30 M4.S.2 markers inside a partition | 4, 6 |
-| LVS | clean | clean | wells item fails | 4, 6 |
-| Crossings, structure, equivalence, gate-level bench | pass | pass | pass | 4, 6 |
-| Clock skew, clock slew at TT | 60 ps slew | 24.6 ps, 32.1 ps | pass | 4, 6 |
-| Utilization, placed / routed | 52% | 50.9% / 56.8% | | 4 |
-| Channels between partitions | at most 12 um | | 11.984 um, 11.976 um between rows | 3 |
-| SLVT share | at most 35% | 5.4% | 9.8% | 4, 6 |
-| Rows per cycle, slowest lane | at least 0.99 | | 1.000 | bench `workload` |
-| Row latency | at most 14 cycles | | 8 (workload), 10 at most | bench |
-| Page decision latency | at most 6 cycles | | 4 | bench |
-| Mutants caught, coverage | 26/30, 14/20, 90% | 29/30, 20/20, 100% | 29/30, 20/20, 100% | bench runs 4, 6 |
-| Flat timing across the hierarchy | 0 | | -33.2 ps setup (run 5 layout) | `make flat-timing` |
-| Placed instances | about 220,000 | 26,346 and 2,342 taps | 231,462 with the eight partitions, 260,793 with taps | 4, 6 |
+| Target | Limit | Partition | Partition after ECO | Top | Top after ECO |
+|---|---|---|---|---|---|
+| Clock period | 0.938 ns | 937.5 ps | 937.5 ps | 937.5 ps | 937.5 ps |
+| Setup slack, both modes | 0 | +46.8 ps | +42.3 ps | +58.6 ps | +55.4 ps |
+| Hold slack, both modes | 0 | +11.0 ps | +11.2 ps | +8.5 ps | +6.4 ps |
+| Flat timing across the hierarchy, setup / hold | 0 | | | +47.0 / +8.5 ps | +46.5 / +6.4 ps |
+| Static IR drop, worst rail | 1.0% / 2.0% | 0.58% | 0.58% | 1.53% | 1.53% |
+| Router markers, DRC markers judged | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| LVS, routing, grid, placement, macros | pass | pass | pass | pass | pass |
+| Crossings, structure, equivalence, gate-level bench | pass | pass | pass | pass | pass |
+| Clock slew at TT, skew | 60 ps slew | 36.8 ps, 21.4 ps | 37.8 ps, 21.7 ps | 35.3 ps, 42.0 ps | 35.9 ps, 42.1 ps |
+| Outline (die area goal) | 11,737 / 144,500 um2 | 11,737 um2 | 11,737 um2 | 144,342 um2 | 144,342 um2 |
+| Utilization, placed / after the tree / routed | 52% | 51.7% / 55.3% / 57.5% | 57.5% routed | | |
+| Channels between partitions | at most 12 um | | | 11.984 um, 11.904 um between rows | unchanged |
+| SLVT share | at most 35% | 7.9% | 7.9% | 13.9% | 13.9% |
+| Banned instances (xp33, SLVT flops) | 0 | 0 | 0 | 0 | 0 |
+| Rows per cycle, slowest lane | at least 0.99 | | | 1.000 | 1.000 |
+| Row latency, page decision latency | at most 14, 6 cycles | | | 8, 4 | 8, 4 |
+| Mutants caught, all and control; coverage | 85%, 70%; lines and branches | 30/30, 20/20; 100% | 30/30, 20/20; 100% | 29/30 (the survivor is equivalent), 20/20; 100% | the same |
+| Scan shift through every chain, four-state reset check | pass | | | 68 chains, 19 outputs | 68 chains, 19 outputs |
+| Power at the workload | | 29.6 mW | 29.6 mW | 241.8 mW | 242.4 mW |
+| Placed instances without taps | about 220,000 | 26,206 | 26,206 | 226,540 with the eight partitions | 226,540 |
 
 ## Status
 
 Closed:
 
-- Specification, interface and design review, the reference model, and a
-  self-checking bench of twelve runs that passes on the RTL and the netlists
-  and catches 29 of 30 drawn mutants at each level.
+- Specification, interface and design review (cases R1 to R10, S1 to S4, and
+  C1 to C8 for the changed floorplan and clock plan), the reference model,
+  and a self-checking testbench of twelve runs.
 - RTL of both levels at full size, eight lanes, frozen at commit `5f20dd3`.
-- Constraints by mode, synthesis, both levels placed on the designed floorplan
-  with scan chains stitched, early sign-off clean at both levels.
-- The partition routed, with its GDS, abstract and timing views, and
-  `SIGNOFF PASS` in its whole sign-off run.
-- The top routed with no router marker and no overflow, merged into one GDS.
-- The project's own checks: placement checks, floorplan and scan targets,
-  scan shift through all 68 chains, the four-state reset check, and flat
-  timing, each seen to fail on a bad input.
+- Both levels at their area goals, with the top's clock trunk, the port
+  budget split, hold repaired in both modes, the top's grid fed from its own
+  straps, and no M4 spacing fault at the SRAM pins (runs 7 to 10).
+- `SIGNOFF PASS` for `mrtf_lane`, `mrtf_top`, `mrtf_lane_eco` and
+  `mrtf_top_eco` in one `make signoff` from a clean checkout of commit
+  `1b473e7`, with every own check passing before and after the ECO: flat
+  timing in both modes at SS and FF, scan shift through all 68 chains, the
+  four-state reset check, the floorplan, utilization, channel and SLVT checks,
+  and the banned-cell count (run 12).
+- The kit update ECO: no banned instance at any level, setup back to its
+  pre-update slack, ports, pins, pin order, outline, logic and clock tree
+  unchanged (run 11).
+- The hand-off views of both levels before and after the ECO
+  (`make handoff`), described in the integration notes.
+- [signoff/pending](signoff/pending) is empty.
 
-Open, each in [signoff/pending](signoff/pending):
+Open, and what the figures rest on:
 
-- Top drop: 7.7% (VDD) and 12.7% (VSS) against 2%, at the west end of the south
-  strip.
-- Top LVS wells: the partitions' n-wells read as untapped at the top.
-- Top hold: -2.5 ps on two lane inputs in shift at FF.
-- Top DRC: 30 M4 spacing markers inside a partition's outline.
-- Flat timing: -33.2 ps of setup on lane input ports.
-- The kit update ECO and the post-ECO hand-off.
+- The top's one surviving mutant is equivalent; the argument stands in
+  [tb/README.rst](tb/README.rst), and the top catches 29 of 30.
+- Every SRAM timing figure rests on the macro's typical-only view, derated
+  by 10%, and is an estimate.
+- The sign-off command's DRC judges sampled windows (36 of 132 in the
+  partition, 297 of 1,482 at the top). The kit's deck ran on the whole
+  partition GDS once, in tiles (run 9), and never on every window of the top.
+- The balance between the top's and the partitions' registers is set at SS.
+  Hold at FF keeps 6.4 ps at the top after the ECO and in flat timing.
 
 The constraints set no `set_max_transition -clock_path`, so no clock-path
 slew check of the project's own is needed; the sign-off command holds the
@@ -78,10 +94,10 @@ clock-pin slew at TT.
 
 ## Using the repository
 
-You need the sign-off command `signoff`, the open tools (OpenROAD, KLayout,
-Verilator, Python 3) and the synthesis, layout, simulation and equivalence
-tools named in [tools/README.rst](tools/README.rst). The build folder
-`build/` may be a link to a cache folder.
+You need the sign-off command `signoff`, the open tools (OpenROAD, OpenSTA,
+KLayout, Verilator, Python 3) and the synthesis, layout, simulation and
+equivalence tools named in [tools/README.rst](tools/README.rst). The build
+folder `build/` may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
@@ -97,7 +113,12 @@ tools named in [tools/README.rst](tools/README.rst). The build folder
 | `make check-floorplan` | floorplan and scan targets of both levels, with a self-test |
 | `make lane-signoff`, `make top-signoff` | routing, GDS, views and the whole sign-off run of each level |
 | `make own-checks`, `make flat-timing` | scan shift, four-state reset check, flat timing across the hierarchy |
-| `make signoff` | every level to GDS, the sign-off command at each, and the project's own checks |
+| `make kit`, `make kit-test` | the updated kit in `build/kit`, and its check against the installed kit |
+| `make lane-eco`, `make top-eco` | the kit update ECO on each level's routed database |
+| `make lane-eco-signoff`, `make top-eco-signoff` | the whole sign-off run of each level after the ECO |
+| `make handoff` | the hand-off views of both levels before and after the ECO, in `build/handoff` |
+| `make signoff` | both levels to GDS before and after the ECO, the four sign-off runs and every own check (`SIGNOFF_FLAGS=--record` records their figures) |
+| `make release` | the release bars on both levels after the ECO, once their figures are recorded |
 
 Each layout stage saves a database and is skipped when the content of its
 inputs has not changed.
@@ -110,8 +131,8 @@ inputs has not changed.
 | `rtl/`, `sim/` | RTL of both levels; the project's model of the SRAM |
 | `model/`, `tests/cases/`, `tb/` | reference model, generated cases, testbench |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts of both levels |
+| `flow/` | layout, ECO and hand-off scripts of both levels |
 | `tools/` | tool commands, synthesis scripts and tool notes |
 | `signoff/`, `designs/` | sign-off configurations, limits and design descriptions |
-| `scripts/` | the project's own checks and build helpers |
+| `scripts/`, `mk/` | the project's own checks, the kit update and build helpers |
 | `runs/` | table and records of the runs |
