@@ -9,10 +9,10 @@ ECO_LANE_DIR  = $(ECO_BUILD)/mrtf_lane
 ECO_TOP_DIR   = $(ECO_BUILD)/mrtf_top
 
 # updated kit from the installed platform, its check, and the check's self-test on damaged copies
-KIT_UPDATE    = $(PYTHON) scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT_DIR) --jobs $(THREADS)
-KIT_TEST      = $(PYTHON) scripts/test_kit.py --platform $(PLATFORM_DIR) --kit $(KIT_DIR)
+KIT_UPDATE    = $(PYTHON) scripts/kit_update.py --platform $(INSTALLED_PLATFORM) --out $(KIT_DIR) --jobs $(THREADS)
+KIT_TEST      = $(PYTHON) scripts/test_kit.py --platform $(INSTALLED_PLATFORM) --kit $(KIT_DIR)
 KIT_BAD_DIR   = $(ECO_BUILD)/kit_selftest
-KIT_BAD       = $(PYTHON) scripts/make_bad_kit.py --platform $(PLATFORM_DIR) --kit $(KIT_DIR) --out $(KIT_BAD_DIR)
+KIT_BAD       = $(PYTHON) scripts/make_bad_kit.py --platform $(INSTALLED_PLATFORM) --kit $(KIT_DIR) --out $(KIT_BAD_DIR)
 
 # banned cells in netlists: $(call COUNT_BANNED,NETLISTS)
 COUNT_BANNED  = $(PYTHON) scripts/count_banned.py --banned $(KIT_DIR)/banned_cells.txt $(1)
@@ -26,7 +26,7 @@ ECO_TOP_LANE_LEF ?= $(TOP_BUILD)/views/mrtf_lane.lef
 # mode constraints, func and shift of each level
 ECO_SDC_DIR  ?= constraints
 # tools/eco_hooks.tcl holds the router's own repair options that the ECO stages call
-ECO_ENV       = PLATFORM_DIR=$(KIT_DIR) ECO_START_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+ECO_ENV       = PLATFORM_DIR=$(KIT_DIR) ECO_START_RULES=$(INSTALLED_PLATFORM)/rcx_patterns.rules \
                 ROUTER_HOOKS=tools/router_hooks.tcl ECO_HOOKS=tools/eco_hooks.tcl \
                 ECO_SDC_DIR=$(ECO_SDC_DIR)
 PNR_ECO       = $(PNR) -threads $(LAYOUT_THREADS) -no_splash -exit
@@ -38,10 +38,10 @@ ECO_TOP       = $(ECO_ENV) TOP_BUILD_DIR=$(ECO_TOP_DIR) ECO_FROM=$(ECO_TOP_FROM)
 
 # GDS after the ECO, merged with the installed cells' GDS, which the update leaves as they are
 GDS_ECO_LANE  = $(GDS_TOOL) -zz -rd def_file=$(ECO_LANE_DIR)/mrtf_lane.def -rd gds_file=$(ECO_LANE_DIR)/mrtf_lane.gds \
-                -rd platform_dir=$(PLATFORM_DIR) -r flow/lane_gds.py
+                -rd platform_dir=$(INSTALLED_PLATFORM) -r flow/lane_gds.py
 GDS_ECO_TOP   = $(GDS_TOOL) -zz -rd def_file=$(ECO_TOP_DIR)/mrtf_top.def -rd gds_file=$(ECO_TOP_DIR)/mrtf_top.gds \
                 -rd lane_lef=$(ECO_TOP_DIR)/views/mrtf_lane.lef -rd lane_gds=$(ECO_LANE_DIR)/mrtf_lane.gds \
-                -rd platform_dir=$(PLATFORM_DIR) -r flow/top/gds.py
+                -rd platform_dir=$(INSTALLED_PLATFORM) -r flow/top/gds.py
 
 # sign-off of the ECO: lock and frozen parts, each level in a folder of its own
 SIGNOFF_ECO_LANE = $(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_eco.toml --only lock,frozen --out $(ECO_BUILD)/signoff/lane \

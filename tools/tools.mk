@@ -4,7 +4,14 @@ THREADS      ?= 4
 # Layout stages run on a pinned thread count, so that a run repeats exactly and a stage is not redone when
 # THREADS changes for the sign-off command.
 LAYOUT_THREADS := 4
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# The installed kit; a grade may build on the updated kit instead (mk/grade.mk sets PLATFORM_DIR).
+INSTALLED_PLATFORM := $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR ?= $(INSTALLED_PLATFORM)
+# build root and constraint folder of the grade (mk/grade.mk)
+BUILD_ROOT   ?= build
+SDC_DIR      ?= constraints
+CONFIG_LANE  ?= mrtf_lane
+CONFIG_TOP   ?= mrtf_top
 ASAP7_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
 SYNTH        = gatesyn
@@ -13,18 +20,18 @@ SIM          = poppy
 EQUIV        = eqcheck
 VIEWER       = openroad
 
-LANE_BUILD   = build/flow/mrtf_lane
+LANE_BUILD   = $(BUILD_ROOT)/flow/mrtf_lane
 LANE_RTL     = rtl/mrtf_lane.v rtl/lane_config.v rtl/lane_ingress.v rtl/lane_align.v \
                rtl/lane_keys.v rtl/key_normalize.v rtl/lane_hash.v rtl/lane_minmax.v \
                rtl/lane_bloom.v rtl/lane_result.v rtl/skid_buffer.v rtl/bloom_sram.v rtl/clock_gate.v
 
 # synthesis of the lane
-SYNTH_LANE   = ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) $(SYNTH) --run-record $(LANE_BUILD)/synth/run.json \
+SYNTH_LANE   = ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) SDC_DIR=$(SDC_DIR) $(SYNTH) --run-record $(LANE_BUILD)/synth/run.json \
                tools/synth/mrtf_lane.tcl $(LANE_BUILD)/synth.v $(LANE_BUILD)/synth $(LANE_RTL)
 
 # layout stages, each run from the project's root: $(PNR_LANE) flow/lane_STAGE.tcl
 LANE_STAGES  = floorplan scan_swap global_place scan_stitch place
-PNR_ENV      = LANE_BUILD=$(LANE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
+PNR_ENV      = LANE_BUILD=$(LANE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) INSTALLED_PLATFORM=$(INSTALLED_PLATFORM) SDC_DIR=$(SDC_DIR)
 PNR_LANE     = $(PNR_ENV) $(PNR) -threads $(LAYOUT_THREADS) -no_splash -exit
 
 # placed timing by mode: LANE_MODE=func or shift
@@ -74,19 +81,19 @@ EQUIV_LANE   = cd $$(realpath $(LANE_BUILD)) && $(EQUIV) --config eqcheck/$(1).y
 # tools/router_hooks.tcl holds the router's own commands that these stages call
 PNR_BACK     = ROUTER_HOOKS=tools/router_hooks.tcl $(PNR_LANE)
 
-# GDS merge of the final DEF with the cells' GDS
+# GDS merge of the final DEF with the cells' GDS, which the kit update leaves as they are
 GDS_TOOL     = klayout
 GDS_LANE     = $(GDS_TOOL) -zz -rd def_file=$(LANE_BUILD)/8_final/8_final.def -rd gds_file=$(LANE_BUILD)/final.gds \
-               -rd platform_dir=$(PLATFORM_DIR) -r flow/lane_gds.py
+               -rd platform_dir=$(INSTALLED_PLATFORM) -r flow/lane_gds.py
 
 # partition views from the final database, one corner a session: CORNER=SS $(VIEWS_LANE)
 LANE_CORNERS = SS TT FF
 VIEWS_LANE   = LANE_VIEW_DIR=$(LANE_BUILD)/views $(PNR_BACK) flow/lane_views.tcl
 
 # picture of the routed DEF
-VIEW_LANE_ROUTED = QT_QPA_PLATFORM=offscreen LANE_PICTURE=doc/images/mrtf_lane.png $(PNR_ENV) \
+VIEW_LANE_ROUTED = QT_QPA_PLATFORM=offscreen LANE_PICTURE=doc/images/$(CONFIG_LANE).png $(PNR_ENV) \
                $(VIEWER) -no_splash -exit flow/lane_final_picture.tcl
 
 # sign-off of the partition
 SIGNOFF      = signoff
-SIGNOFF_LANE = $(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane.toml --out build/signoff/mrtf_lane
+SIGNOFF_LANE = $(SIGNOFF) run -j $(THREADS) signoff/$(CONFIG_LANE).toml --out build/signoff/$(CONFIG_LANE)

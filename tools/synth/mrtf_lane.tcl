@@ -37,7 +37,7 @@ read_rtl -top mrtf_lane {*}$rtl_files
 link_design mrtf_lane
 
 # constraints
-read_sdc -read_dir /opt/signoff constraints/mrtf_lane_func.sdc
+read_sdc -read_dir /opt/signoff $::env(SDC_DIR)/mrtf_lane_func.sdc
 
 # build
 synthesize -effort medium -stages $out_dir/stages

@@ -35,7 +35,7 @@ read_rtl -top mrtf_top -blackbox mrtf_lane {*}$rtl_files
 link_design mrtf_top
 
 # constraints
-read_sdc -read_dir /opt/signoff constraints/mrtf_top_func.sdc
+read_sdc -read_dir /opt/signoff $::env(SDC_DIR)/mrtf_top_func.sdc
 
 # build
 synthesize -effort medium -stages $out_dir/stages
