@@ -1,15 +1,16 @@
 # Marialite-RTF build
 
+include mk/grade.mk
 include tools/tools.mk
 include tools/top.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 STAGE := scripts/stage.sh
-STAMPS := build/stamps
+STAMPS := $(BUILD_ROOT)/stamps
 
-LANE_FLOW_SCRIPTS := flow/lane_setup.tcl constraints/mrtf_lane_flow.sdc constraints/mrtf_lane_func.sdc
-TOP_FLOW_SCRIPTS := flow/top/settings.tcl constraints/mrtf_top_func.sdc constraints/mrtf_top_shift.sdc
+LANE_FLOW_SCRIPTS := flow/lane_setup.tcl $(SDC_DIR)/mrtf_lane_flow.sdc $(SDC_DIR)/mrtf_lane_func.sdc $(GRADE_INPUTS)
+TOP_FLOW_SCRIPTS := flow/top/settings.tcl $(SDC_DIR)/mrtf_top_func.sdc $(SDC_DIR)/mrtf_top_shift.sdc $(GRADE_INPUTS)
 LANE_DEF := $(LANE_BUILD)/5_place/5_place.def
 TOP_DEF := $(TOP_BUILD)/7_place.def
 
@@ -47,7 +48,7 @@ mutants:
 # partition: synthesis
 lane-synth:
 	mkdir -p $(LANE_BUILD)/synth
-	$(STAGE) $(STAMPS)/lane_synth "$(LANE_RTL) tools/synth/mrtf_lane.tcl constraints/mrtf_lane_func.sdc" \
+	$(STAGE) $(STAMPS)/lane_synth "$(LANE_RTL) tools/synth/mrtf_lane.tcl $(SDC_DIR)/mrtf_lane_func.sdc $(GRADE_INPUTS)" \
 		'$(SYNTH_LANE) > $(LANE_BUILD)/synth/synth.log 2>&1'
 
 # partition: floorplan to detailed placement, one database a stage
@@ -86,7 +87,7 @@ lane-gds: lane-final
 lane-views: lane-final
 	mkdir -p $(LANE_BUILD)/views
 	@for corner in $(LANE_CORNERS); do \
-		$(STAGE) $(STAMPS)/lane_view_$$corner "tools/router_hooks.tcl flow/lane_views.tcl constraints/mrtf_lane_func.sdc $(LANE_BUILD)/8_final/8_final.odb" \
+		$(STAGE) $(STAMPS)/lane_view_$$corner "tools/router_hooks.tcl flow/lane_views.tcl $(SDC_DIR)/mrtf_lane_func.sdc $(GRADE_INPUTS) $(LANE_BUILD)/8_final/8_final.odb" \
 			"CORNER=$$corner $(VIEWS_LANE) > $(LANE_BUILD)/views/$$corner.log 2>&1"; \
 	done
 
@@ -95,8 +96,8 @@ lane-route-picture: lane-final
 
 # partition: sign-off, timing groups first, then the whole run
 lane-timing: lane-final
-	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane.toml --only slack,electrical,clocks,sdc,constrained,exceptions \
-		--out build/signoff/lane_timing
+	$(SIGNOFF) run -j $(THREADS) signoff/$(CONFIG_LANE).toml --only slack,electrical,clocks,sdc,constrained,exceptions \
+		--out build/signoff/lane_timing$(GRADE_NAME)
 
 lane-signoff: lane-gds lane-views
 	$(SIGNOFF_LANE) $(SIGNOFF_FLAGS)
@@ -104,7 +105,7 @@ lane-signoff: lane-gds lane-views
 # partition: constraints, macros and supplies of the placed database
 lane-checks: lane-place
 	$(MAKE) -s lane-checks-run
-	scripts/test_lane_checks.sh
+	SDC_DIR=$(SDC_DIR) scripts/test_lane_checks.sh
 
 lane-checks-run:
 	LANE_STAGE=5_place $(PNR_LANE) flow/lane_checks.tcl > $(LANE_BUILD)/checks.log 2>&1 \
@@ -142,7 +143,7 @@ top-views: lane-views
 
 top-synth:
 	mkdir -p $(TOP_BUILD)/synth
-	$(STAGE) $(STAMPS)/top_synth "$(TOP_RTL) tools/synth/mrtf_top.tcl constraints/mrtf_top_func.sdc" \
+	$(STAGE) $(STAMPS)/top_synth "$(TOP_RTL) tools/synth/mrtf_top.tcl $(SDC_DIR)/mrtf_top_func.sdc $(GRADE_INPUTS)" \
 		'$(SYNTH_TOP) > $(TOP_BUILD)/synth/synth.log 2>&1'
 
 top-place: top-views top-synth
@@ -190,10 +191,10 @@ top-route-picture: top-final
 
 # top: sign-off, timing groups first, then the whole run
 top-timing: top-final
-	$(SIGNOFF_TOP) --only slack,electrical,clocks,sdc,constrained,exceptions --out build/signoff/top_timing
+	$(SIGNOFF_TOP) --only slack,electrical,clocks,sdc,constrained,exceptions --out build/signoff/top_timing$(GRADE_NAME)
 
 top-signoff: top-gds
-	$(SIGNOFF_TOP) --out build/signoff/mrtf_top $(SIGNOFF_FLAGS)
+	$(SIGNOFF_TOP) --out build/signoff/$(CONFIG_TOP) $(SIGNOFF_FLAGS)
 
 # constraints and taps before routing, by the sign-off command
 early: early-lane early-top
@@ -207,7 +208,7 @@ early-top: top-place
 # floorplan and scan targets of the placed design, and the check's own test
 check-floorplan: lane-place top-place
 	scripts/check_floorplan.sh lane $(LANE_DEF)
-	scripts/check_floorplan.sh top $(TOP_DEF)
+	FLOORPLAN_LANE_LEF=$(TOP_BUILD)/views/mrtf_lane.lef scripts/check_floorplan.sh top $(TOP_DEF)
 	scripts/check_floorplan.sh selftest $(LANE_DEF)
 
 # continuous integration
@@ -221,7 +222,7 @@ clean:
 # Point SCAN_LANE_NETLIST and SCAN_TOP_DB at the final netlist and database once they exist.
 include tools/sim.mk
 
-OWN_BUILD         := build/own-checks
+OWN_BUILD         ?= $(BUILD_ROOT)/own-checks
 SCAN_LANE_NETLIST ?= $(LANE_BUILD)/5_place/5_place.v
 SCAN_TOP_DB       ?= $(TOP_BUILD)/7_place.odb
 SCAN_TOP_NETLIST  := $(OWN_BUILD)/top/mrtf_top.v
@@ -263,22 +264,25 @@ selftest-own: lane-place
 # The top is timed with every lane's own netlist and parasitics in place of its timing view, one session a
 # mode and corner. Each level's netlist and parasitics come from its last sign-off run, the routed top's from
 # its timing run unless FLAT_TOP_SIGNOFF names the whole run's folder.
-FLAT_DIR          := build/flat
-FLAT_LANE_SIGNOFF ?= build/signoff/mrtf_lane
-FLAT_TOP_SIGNOFF  ?= build/signoff/top_timing
+FLAT_DIR          ?= $(BUILD_ROOT)/flat
+FLAT_LANE_SIGNOFF ?= build/signoff/$(CONFIG_LANE)
+FLAT_TOP_SIGNOFF  ?= build/signoff/top_timing$(GRADE_NAME)
+# the grade's constraints and the Liberty of the kit that the layouts are judged on
+FLAT_SDC_DIR      ?= $(SDC_DIR)
+FLAT_LIB_DIR      ?= $(ASAP7_LIB_DIR)
 FLAT_RUN           = STA=sta THREADS=$(THREADS) FLAT_LANE_SIGNOFF=$(FLAT_LANE_SIGNOFF) \
-                     FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) scripts/flat_timing.sh
+                     FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_LIB_DIR=$(FLAT_LIB_DIR) scripts/flat_timing.sh
 FLAT_BAD_DIR      := $(FLAT_DIR)/selftest
 
 .PHONY: flat-timing flat-timing-selftest
 
 flat-timing:
-	FLAT_DIR=$(FLAT_DIR) $(FLAT_RUN)
+	FLAT_DIR=$(FLAT_DIR) FLAT_SDC_DIR=$(FLAT_SDC_DIR) $(FLAT_RUN)
 
 # the check on a bad input: func with the clock cut to 600 ps must fail on setup
 flat-timing-selftest:
 	mkdir -p $(FLAT_BAD_DIR)/constraints
-	sed 's/-period 937.5 /-period 600 /' constraints/mrtf_top_func.sdc > $(FLAT_BAD_DIR)/constraints/mrtf_top_func.sdc
+	sed -E 's/-period [0-9.]+ /-period 600 /' $(FLAT_SDC_DIR)/mrtf_top_func.sdc > $(FLAT_BAD_DIR)/constraints/mrtf_top_func.sdc
 	grep -q -- '-period 600 ' $(FLAT_BAD_DIR)/constraints/mrtf_top_func.sdc
 	if FLAT_DIR=$(FLAT_BAD_DIR) FLAT_SDC_DIR=$(FLAT_BAD_DIR)/constraints FLAT_MODES=func FLAT_CORNERS=SS \
 		$(FLAT_RUN) | tee $(FLAT_BAD_DIR)/run.log; then \
@@ -291,13 +295,27 @@ flat-timing-selftest:
 # ---------------------------------------------------------------------------
 
 # SIGNOFF_FLAGS=--record writes each whole run's figures into runs/signoff.csv.
-.PHONY: signoff release
+# signoff-1066 is release 1.0 (both levels before and after the kit update ECO), signoff-1200 the 1.2 GHz
+# grade on the updated kit; make signoff runs both, one after the other, and fails if either fails.
+.PHONY: signoff signoff-1066 signoff-1200 release release-1066 release-1200
 signoff:
+	status=0; scripts/signoff_all.sh || status=1; scripts/signoff_grade.sh || status=1; exit $$status
+
+signoff-1066:
 	scripts/signoff_all.sh
 
-# the release bars on both levels after the ECO, once their figures are recorded
-release:
+signoff-1200:
+	scripts/signoff_grade.sh
+
+# the release bars, once the figures are recorded: release 1.0 after the ECO, and the 1.2 GHz grade
+release: release-1066 release-1200
+
+release-1066:
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_eco.toml --release --out build/signoff/release_lane
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_eco.toml --release --out build/signoff/release_top
+
+release-1200:
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_1200.toml --release --out build/signoff/release_lane_1200
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_1200.toml --release --out build/signoff/release_top_1200
 include mk/eco.mk
 include mk/handoff.mk

@@ -1,7 +1,7 @@
 # mrtf_lane placement checks
 source flow/lane_setup.tcl
 set stage [expr {[info exists ::env(LANE_STAGE)] ? $::env(LANE_STAGE) : "3_global_place"}]
-set check_sdc [expr {[info exists ::env(LANE_CHECK_SDC)] ? $::env(LANE_CHECK_SDC) : "constraints/mrtf_lane_flow.sdc"}]
+set check_sdc [expr {[info exists ::env(LANE_CHECK_SDC)] ? $::env(LANE_CHECK_SDC) : "$sdc_dir/mrtf_lane_flow.sdc"}]
 set failures 0
 
 proc fail {message} {

@@ -136,7 +136,7 @@ detailed_placement
 # time with the tree
 # The budgets count from the mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
-read_sdc constraints/mrtf_lane_flow.sdc
+read_sdc $sdc_dir/mrtf_lane_flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage tree

@@ -4,7 +4,7 @@ source flow/lane_setup.tcl
 read_physical
 read_verilog $build_dir/synth.v
 link_design $design
-read_sdc constraints/mrtf_lane_flow.sdc
+read_sdc $sdc_dir/mrtf_lane_flow.sdc
 set_layout_rc
 set_dont_use $barred_cells
 set block [ord::get_db_block]
@@ -54,7 +54,7 @@ puts [format "floorplan: placed estimate %.1f um2, SRAMs %.1f um2, core %.1f x %
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height]
-source $platform_dir/openRoad/make_tracks.tcl
+source $installed_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # place the south pins

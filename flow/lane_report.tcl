@@ -3,7 +3,7 @@ source flow/lane_setup.tcl
 set stage $::env(LANE_STAGE)
 set mode $::env(LANE_MODE)
 read_db [stage_file $stage odb]
-read_sdc constraints/mrtf_lane_$mode.sdc
+read_sdc $sdc_dir/mrtf_lane_$mode.sdc
 set_layout_rc
 estimate_parasitics -placement
 set block [ord::get_db_block]

@@ -5,6 +5,10 @@ set build_dir $::env(LANE_BUILD)
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
+# The grade's constraints: constraints/ for release 1.0, constraints/1200 for the 1.2 GHz grade.
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+# The installed kit, whose tracks and cell layouts the kit update leaves as they are.
+set installed_dir [expr {[info exists ::env(INSTALLED_PLATFORM)] ? $::env(INSTALLED_PLATFORM) : $platform_dir}]
 set_thread_count 4
 
 # read the libraries
@@ -64,9 +68,9 @@ proc stage_file {name extension} {
 }
 
 proc open_stage {name} {
-    global barred_cells
+    global barred_cells sdc_dir
     read_db [stage_file $name odb]
-    read_sdc constraints/mrtf_lane_flow.sdc
+    read_sdc $sdc_dir/mrtf_lane_flow.sdc
     set_layout_rc
     set_routing_layers -signal M2-M6 -clock M4-M6
     set_dont_use $barred_cells

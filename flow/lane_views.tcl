@@ -7,6 +7,7 @@ set view_dir $::env(LANE_VIEW_DIR)
 set corner $::env(CORNER)
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 set_thread_count 4
 source $::env(ROUTER_HOOKS)
 file mkdir $view_dir
@@ -37,7 +38,7 @@ if {$corner eq "SS"} {
 # read the constraints without the port drivers
 # write_timing_model counts a port's driving cell into every arc, so the view is made
 # from a copy of the func constraints without set_driving_cell.
-set source [open constraints/mrtf_lane_func.sdc]
+set source [open $sdc_dir/mrtf_lane_func.sdc]
 set view_sdc $view_dir/mrtf_lane_views_$corner.sdc
 set copy [open $view_sdc w]
 foreach line [split [read $source] "\n"] {

@@ -57,7 +57,7 @@ for mode in $modes; do
         FLAT_LANE_SPEF=$inputs/mrtf_lane_$corner.spef FLAT_TOP_SPEF=$inputs/mrtf_top_$corner.spef \
             $sta_command -no_splash -threads "$threads" -exit scripts/flat_timing.tcl > "$run_dir/run.log" 2>&1
         status=$?
-        grep '^flat:   \|^flat: clock\|unlinked\|unannotated nets' "$run_dir/run.log"
+        grep '^flat:   \|^flat: clock\|^flat: .* classes\|unlinked\|unannotated nets' "$run_dir/run.log"
         echo "flat: $mode $corner took $(( $(date +%s) - start )) s"
 
         # judge the session by its exit code and its own verdict

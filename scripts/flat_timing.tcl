@@ -211,5 +211,11 @@ foreach {side name} {max setup min hold} {
     }
 }
 
+# sort the setup paths near the limit by class, at SS
+if {$corner eq "SS"} {
+    source [file dirname [info script]]/path_classes.tcl
+    report_path_classes $out_dir/classes.txt [setting FLAT_CLASS_LIMIT 20] "flat: $mode $corner classes"
+}
+
 puts "flat: done ([elapsed])"
 finish $figures

@@ -1,4 +1,4 @@
-# Probe-lane partition: settings of both kits
+# Probe-lane partition: settings of every grade and kit
 
 # supply feed
 # The partition is fed where the top's stacked vias from its M9 straps (10 um pitch)
@@ -53,14 +53,6 @@ sources.VSS = [
     ["M6", 5, 103.113], ["M6", 15, 103.113], ["M6", 25, 103.113], ["M6", 35, 103.113], ["M6", 45, 103.113], ["M6", 55, 103.113], ["M6", 65, 103.113], ["M6", 75, 103.113], ["M6", 85, 103.113], ["M6", 95, 103.113], ["M6", 105, 103.113],
 ]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/mrtf_lane_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mrtf_lane_shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
@@ -70,46 +62,3 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout database"
-
-# port budgets of the partition: the top's plus 160 ps for its port buffer, wire, repeater and hold buffers
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "col*"
-input_ns = [0.0, 0.580]
-output_ns = [0.0, 0.580]
-
-[[timing.port]]
-name = "sel*"
-input_ns = [0.0, 0.580]
-output_ns = [0.0, 0.580]
-
-[[timing.port]]
-name = "res*"
-input_ns = [0.0, 0.630]
-output_ns = [0.0, 0.535]
-
-# broadcast bus and reset, from registers in the top's channels
-[[timing.port]]
-name = "cfg_*"
-input_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = "rst_n"
-input_ns = [0.0, 0.400]
-
-# scan ports
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]

@@ -1,5 +1,5 @@
 # Probe-lane partition
-include = ["signoff/mrtf_lane.limits.toml", "signoff/mrtf_lane.common.toml"]
+include = ["signoff/mrtf_lane.limits.toml", "signoff/mrtf_lane.common.toml", "signoff/mrtf_lane.budgets.toml"]
 design = "designs/mrtf_lane.json"
 
 [files]

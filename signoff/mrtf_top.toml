@@ -1,5 +1,5 @@
 # Top level
-include = ["signoff/mrtf_top.limits.toml", "signoff/mrtf_top.common.toml"]
+include = ["signoff/mrtf_top.limits.toml", "signoff/mrtf_top.common.toml", "signoff/mrtf_top.budgets.toml"]
 design = "designs/mrtf_top.json"
 # The top's DRC and extraction read 1.7 million fill cells, so every tool gets three times its time-out.
 patience = 3

@@ -7,7 +7,7 @@ read_technology
 read_corner SS
 read_verilog $build_dir/synth.v
 link_design mrtf_top
-read_sdc constraints/mrtf_top_func.sdc
+read_sdc $sdc_dir/mrtf_top_func.sdc
 set_parasitics
 bar_cells
 
@@ -67,7 +67,7 @@ if {$lanes * $lane_span + ($south_pins - $lanes * $lane_pins) * $pin_pitch > $di
 # M5, so an edge rail under the pins would reach no strap; the pins are 0.12 um deep, which lets every
 # strap reach the rail at 0.27 um.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0.27 $die_width $die_height] -site $site
-source $platform_dir/openRoad/make_tracks.tcl
+source $installed_dir/openRoad/make_tracks.tcl
 
 # place the partitions
 for {set lane 0} {$lane < $lanes} {incr lane} {

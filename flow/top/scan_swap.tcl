@@ -4,7 +4,7 @@ source flow/top/settings.tcl
 
 read_corner SS
 read_db $build_dir/2_pdn.odb
-read_sdc constraints/mrtf_top_func.sdc
+read_sdc $sdc_dir/mrtf_top_func.sdc
 set_parasitics
 
 set block [ord::get_db_block]

@@ -2,6 +2,10 @@
 
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set lib_dir $platform_dir/lib/NLDM
+# The grade's constraints: constraints/ for release 1.0, constraints/1200 for the 1.2 GHz grade.
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+# The installed kit, whose tracks and cell layouts the kit update leaves as they are.
+set installed_dir [expr {[info exists ::env(INSTALLED_PLATFORM)] ? $::env(INSTALLED_PLATFORM) : $platform_dir}]
 set build_dir [expr {[info exists ::env(TOP_BUILD_DIR)] ? $::env(TOP_BUILD_DIR) : "build/flow-top"}]
 set view_dir $build_dir/views
 set report_dir $build_dir/reports
@@ -76,7 +80,7 @@ proc read_corners {} {
 # Its setup to the SE pins across the die is not timed here, since it never switches within a func cycle
 # and shift gives it 10 ns.
 proc read_flow_constraints {} {
-    read_sdc constraints/mrtf_top_func.sdc
+    read_sdc $::sdc_dir/mrtf_top_func.sdc
     unset_case_analysis [get_ports scan_en]
     set outside [at_mean_arrival core_clk]
     set_input_delay {*}$outside -max 400 [get_ports scan_en]

@@ -15,7 +15,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # longer way to the clock mux leaves the lane inputs less hold, so this stage repairs hold with the shift
 # constraints themselves on the extracted wires.
 set ::clock_tree_built 1
-read_sdc constraints/mrtf_top_shift.sdc
+read_sdc $sdc_dir/mrtf_top_shift.sdc
 set_propagated_clock [all_clocks]
 
 # extract and repair

@@ -7,7 +7,7 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_place"}]
 
 read_corner $corner
 read_db $build_dir/$stage.odb
-read_sdc constraints/mrtf_top_func.sdc
+read_sdc $sdc_dir/mrtf_top_func.sdc
 set_parasitics
 set_wire_rc -signal -layer M5
 estimate_parasitics -placement

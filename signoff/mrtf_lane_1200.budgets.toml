@@ -1,0 +1,53 @@
+# Probe-lane partition, 1.2 GHz grade: modes and port budgets
+
+[[mode]]
+name = "func"
+sdc = ["constraints/1200/mrtf_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/1200/mrtf_lane_shift.sdc"]
+
+# port budgets of the partition: the top's (release 1.0's shares of 834 ps, rounded up to the ps) plus
+# 160 ps for its port buffer, wire, repeater and hold buffers
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "col*"
+input_ns = [0.0, 0.534]
+output_ns = [0.0, 0.534]
+
+[[timing.port]]
+name = "sel*"
+input_ns = [0.0, 0.534]
+output_ns = [0.0, 0.534]
+
+[[timing.port]]
+name = "res*"
+input_ns = [0.0, 0.579]
+output_ns = [0.0, 0.494]
+
+# broadcast bus and reset, from registers in the top's channels
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.400]
+
+# scan ports
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
