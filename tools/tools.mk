@@ -47,9 +47,11 @@ REF_LANE     = $(SYNTH) ref --top mrtf_lane --lib $(ASAP7_LIB_DIR)/asap7sc7p5t_S
                --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/ref.v $(LANE_RTL)
 # $(call NETLIST_LANE,SOURCE,NAME): SOURCE is synth.v or a stage's .odb
 NETLIST_LANE = LANE_NETLIST_FROM=$(1) LANE_NETLIST_TO=$(EQUIV_DIR)/$(2)/net.v $(PNR_LANE) flow/lane_netlist.tcl
+# The job runs in the build's real folder, so the Liberty paths are absolute and free of the build link.
+EQUIV_LIB_DIR = $(realpath $(ASAP7_LIB_DIR))
 EQUIV_LIBS   = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 \
-               AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,'$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group).lib.gz',)) \
-               '$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib', '$(ASAP7_LIB_DIR)/fakeram_256x64.lib'
+               AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,'$(EQUIV_LIB_DIR)/asap7sc7p5t_$(group).lib.gz',)) \
+               '$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib', '$(EQUIV_LIB_DIR)/fakeram_256x64.lib'
 # The RTL's one x, a read of the result FIFO past its 15 entries, may take any value (dont_care).
 define EQUIV_JOB
 input_paths:
