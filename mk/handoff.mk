@@ -1,4 +1,4 @@
-# Hand-off views of both levels, before and after the kit update ECO
+# Hand-off views of both levels: release 1.0 before and after the kit update ECO, and the 1.2 GHz grade
 # Included at the end of the Makefile, after tools/tools.mk, tools/top.mk and mk/eco.mk.
 
 include tools/handoff.mk
@@ -7,7 +7,7 @@ HANDOFF_OUT     ?= build/handoff
 HANDOFF_SDC_DIR ?= constraints
 
 # before the ECO: the final layouts, their merged GDS and the installed kit
-HANDOFF_PRE_KIT      ?= $(PLATFORM_DIR)
+HANDOFF_PRE_KIT      ?= $(INSTALLED_PLATFORM)
 HANDOFF_PRE_LANE     ?= $(LANE_BUILD)/8_final/8_final
 HANDOFF_PRE_LANE_GDS ?= $(LANE_BUILD)/final.gds
 HANDOFF_PRE_TOP      ?= $(TOP_BUILD)/11_final
@@ -20,17 +20,25 @@ HANDOFF_POST_LANE_GDS ?= build/eco/mrtf_lane/mrtf_lane.gds
 HANDOFF_POST_TOP      ?= build/eco/mrtf_top/mrtf_top
 HANDOFF_POST_TOP_GDS  ?= build/eco/mrtf_top/mrtf_top.gds
 
-# $(call HANDOFF_LEVEL,PHASE,DESIGN,DATABASE WITHOUT .odb,GDS,KIT)
+# the 1.2 GHz grade: its final layouts and merged GDS, the updated kit and the grade's constraints
+HANDOFF_1200_KIT      ?= build/kit
+HANDOFF_1200_SDC_DIR  ?= constraints/1200
+HANDOFF_1200_LANE     ?= build/g1200/flow/mrtf_lane/8_final/8_final
+HANDOFF_1200_LANE_GDS ?= build/g1200/flow/mrtf_lane/final.gds
+HANDOFF_1200_TOP      ?= build/g1200/flow-top/11_final
+HANDOFF_1200_TOP_GDS  ?= build/g1200/flow-top/final.gds
+
+# $(call HANDOFF_LEVEL,PHASE,DESIGN,DATABASE WITHOUT .odb,GDS,KIT[,CONSTRAINT FOLDER])
 # The top is timed with the partition views of the same phase.
 HANDOFF_LEVEL = HANDOFF_DB=$(3).odb HANDOFF_DEF=$(3).def HANDOFF_GDS=$(4) HANDOFF_KIT=$(5) \
                 HANDOFF_DIR=$(HANDOFF_OUT)/$(1)/$(2) HANDOFF_WORK=$(HANDOFF_OUT)/work/$(1)/$(2) \
-                HANDOFF_PARTITION_DIR=$(HANDOFF_OUT)/$(1)/mrtf_lane HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
+                HANDOFF_PARTITION_DIR=$(HANDOFF_OUT)/$(1)/mrtf_lane HANDOFF_SDC_DIR=$(or $(6),$(HANDOFF_SDC_DIR)) \
                 $(HANDOFF_TOOLS) scripts/handoff.sh $(2)
 
 .PHONY: handoff handoff-pre handoff-post handoff-pre-lane handoff-pre-top handoff-post-lane handoff-post-top \
-	handoff-selftest
+	handoff-1200 handoff-1200-lane handoff-1200-top handoff-selftest
 
-handoff: handoff-pre handoff-post
+handoff: handoff-pre handoff-post handoff-1200
 
 handoff-pre: handoff-pre-top
 
@@ -47,6 +55,17 @@ handoff-post-lane: lane-eco-gds
 
 handoff-post-top: handoff-post-lane top-eco-gds
 	$(call HANDOFF_LEVEL,post,mrtf_top,$(HANDOFF_POST_TOP),$(HANDOFF_POST_TOP_GDS),$(HANDOFF_POST_KIT))
+
+handoff-1200: handoff-1200-top
+
+# The grade's layouts are built by a make of their own, since GRADE sets the build folders.
+handoff-1200-lane:
+	$(MAKE) GRADE=1200 lane-gds
+	$(call HANDOFF_LEVEL,1200,mrtf_lane,$(HANDOFF_1200_LANE),$(HANDOFF_1200_LANE_GDS),$(HANDOFF_1200_KIT),$(HANDOFF_1200_SDC_DIR))
+
+handoff-1200-top: handoff-1200-lane
+	$(MAKE) GRADE=1200 top-gds
+	$(call HANDOFF_LEVEL,1200,mrtf_top,$(HANDOFF_1200_TOP),$(HANDOFF_1200_TOP_GDS),$(HANDOFF_1200_KIT),$(HANDOFF_1200_SDC_DIR))
 
 # the constraints check on bad inputs, written from the partition's hand-off before the ECO
 handoff-selftest:

@@ -54,6 +54,13 @@ step own_checks make own-checks
 # the updated kit, its check and the banned-cell count, each with its bad inputs
 step kit make kit-test kit-selftest banned-count-selftest
 
+# the 1.2 GHz grade on the updated kit: its design descriptions, both levels through placement, the
+# partition's checks and equivalence, and the floorplan check
+step grade_design bash -c 'signoff run signoff/mrtf_lane_1200.toml --only lock,design --out build/ci/signoff_lane_1200 \
+    && signoff run signoff/mrtf_top_1200.toml --only lock,design --out build/ci/signoff_top_1200'
+step grade_lane make GRADE=1200 lane-place lane-checks lane-equiv
+step grade_top make GRADE=1200 top-place check-floorplan
+
 echo "ci failures:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
