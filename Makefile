@@ -271,7 +271,8 @@ FLAT_TOP_SIGNOFF  ?= build/signoff/top_timing$(GRADE_NAME)
 FLAT_SDC_DIR      ?= $(SDC_DIR)
 FLAT_LIB_DIR      ?= $(ASAP7_LIB_DIR)
 FLAT_RUN           = STA=sta THREADS=$(THREADS) FLAT_LANE_SIGNOFF=$(FLAT_LANE_SIGNOFF) \
-                     FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_LIB_DIR=$(FLAT_LIB_DIR) scripts/flat_timing.sh
+                     FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_LIB_DIR=$(FLAT_LIB_DIR) \
+                     FLAT_LANE_DEF=$(LANE_BUILD)/8_final/8_final.def FLAT_TOP_DEF=$(TOP_BUILD)/11_final.def scripts/flat_timing.sh
 FLAT_BAD_DIR      := $(FLAT_DIR)/selftest
 
 .PHONY: flat-timing flat-timing-selftest

@@ -35,7 +35,7 @@ for corner in $corners; do
 done
 
 # note a final layout that is newer than its sign-off run
-for pair in "build/flow/mrtf_lane/8_final/8_final.def $lane_signoff" "build/flow-top/11_final.def $top_signoff"; do
+for pair in "${FLAT_LANE_DEF:-build/flow/mrtf_lane/8_final/8_final.def} $lane_signoff" "${FLAT_TOP_DEF:-build/flow-top/11_final.def} $top_signoff"; do
     set -- $pair
     if [ -e "$1" ] && [ -e "$2/parasitics" ] && [ "$1" -nt "$2/parasitics" ]; then
         echo "flat: note: $1 is newer than the sign-off run in $2, which is what is timed here"

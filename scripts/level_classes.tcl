@@ -36,5 +36,8 @@ read_sdc $::env(CLASS_SDC)
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/path_classes.tcl
 report_path_classes $::env(CLASS_OUT) $::env(CLASS_LIMIT) "classes $::env(CLASS_TOP) $corner"
+if {$::env(CLASS_TOP) eq "mrtf_top"} {
+    report_port_shares [file rootname $::env(CLASS_OUT)]_shares.txt "shares $corner"
+}
 puts [format "classes: setup WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
 exit 0

@@ -6,6 +6,8 @@
 # Classes, first match wins. Names are matched with the partition's prefix (u_laneN/) taken off, and the
 # side says whether the start or the end is matched. A start or end that is a port matches its port name.
 set ::path_class_rules {
+    scan        start {^scan_in}
+    scan        end   {^scan_out}
     hash        end   {^u_hash[./]}
     bloom       any   {^u_bloom[./]|fakeram_256x64|^u_sram}
     result      end   {^(lane\d+_)?res_(valid|pass|offset)}
@@ -91,4 +93,56 @@ proc report_path_classes {file limit_ps label} {
         puts [format "$label:   %-20s %5d below, %5d failing, worst %7.1f ps (clock %.1f -> %.1f ps) %s -> %s" \
             $class $count $failing $slack $launch $capture $start $stop]
     }
+}
+
+# report_port_shares FILE: the top's share of each lane port's path, from a top input port to a partition
+# pin, or from a partition pin to a top output port, read at the top with the partition's timing view.
+proc report_port_shares {file label} {
+    set shares [dict create]
+    set out [open $file w]
+    puts $out "# share_ps group start end"
+    foreach {group direction pattern} {
+        column_in   in  {lane*_col*_valid lane*_col*_data[*] lane*_col*_null}
+        select_in   in  {lane*_sel_valid lane*_sel_mask[*] lane*_sel_dense[*] lane*_sel_rows[*] lane*_sel_first}
+        ready_in    in  {lane*_res_ready}
+        ready_out   out {lane*_col*_ready lane*_sel_ready}
+        result_out  out {lane*_res_valid lane*_res_pass lane*_res_offset[*]}
+    } {
+        set ports [get_ports -quiet $pattern]
+        if {![llength $ports]} {
+            puts "$label: FAIL no port matches $pattern"
+            continue
+        }
+        set worst -1e9
+        set worst_path ""
+        foreach port $ports {
+            if {$direction eq "in"} {
+                set paths [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+            } else {
+                set paths [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+            }
+            foreach path $paths {
+                set points [get_property $path points]
+                set first [lindex $points 0]
+                set last [lindex $points end]
+                if {$direction eq "out"} {
+                    # the partition pin is the last point inside an instance of the partition
+                    foreach point $points {
+                        if {[regexp {^u_lane\d+/} [get_full_name [get_property $point pin]]]} { set first $point }
+                    }
+                }
+                set share [expr {[get_property $last arrival] - [get_property $first arrival]}]
+                set from [get_full_name [get_property $first pin]]
+                set to [get_full_name [get_property $last pin]]
+                puts $out [format "%.1f\t%s\t%s\t%s" $share $group $from $to]
+                if {$share > $worst} {
+                    set worst $share
+                    set worst_path "$from -> $to"
+                }
+            }
+        }
+        dict set shares $group [list $worst $worst_path]
+        puts [format "$label: %-11s top share up to %6.1f ps, %s" $group $worst $worst_path]
+    }
+    close $out
 }
