@@ -11,7 +11,7 @@ set ::path_class_rules {
     hash        end   {^u_hash[./]}
     bloom       any   {^u_bloom[./]|fakeram_256x64|^u_sram}
     result      end   {^(lane\d+_)?res_(valid|pass|offset)}
-    result      any   {^u_result[./]}
+    result      any   {^u_result[./]|^(lane\d+_)?res_ready}
     broadcast   start {^u_broadcast[./]|^u_config[./]|^cfg_}
     prune       end   {^u_prune[./]|^skip_}
     pstat       any   {^u_pstat[./]|^pstat_}
