@@ -46,6 +46,12 @@ set utilization 0.52
 set placed_area [expr {($cell_area + $scan_growth) * 1.082}]
 set row_pair 0.54
 set core_height [expr {ceil(($placed_area / $utilization + $sram_area) / $core_width / $row_pair) * $row_pair}]
+# keep a given outline
+# A speed grade drops into release 1.0's place in the chip, so it keeps release 1.0's core height whatever its
+# own netlist would give.
+if {[info exists ::env(LANE_CORE_HEIGHT)]} {
+    set core_height $::env(LANE_CORE_HEIGHT)
+}
 puts [format "floorplan: cells %.1f um2, %d flops (+%.1f um2 scan)" $cell_area $flops $scan_growth]
 puts [format "floorplan: placed estimate %.1f um2, SRAMs %.1f um2, core %.1f x %.2f um" \
     $placed_area $sram_area $core_width $core_height]

@@ -16,6 +16,8 @@ SDC_DIR      := constraints/1200
 GRADE_NAME   := _1200
 # the updated kit that make kit writes, for synthesis, layout and views alike
 PLATFORM_DIR := build/kit
+# release 1.0's partition outline (113.2 x 103.68 um), which its floorplan derives from its own netlist
+export LANE_CORE_HEIGHT := 103.68
 else
 $(error GRADE is empty for release 1.0 or 1200 for the 1.2 GHz grade, not '$(GRADE)')
 endif
@@ -26,7 +28,7 @@ CONFIG_TOP   := mrtf_top$(GRADE_NAME)
 
 # A grade on the updated kit redoes its stages when the kit's generator changes, and writes the kit first.
 ifeq ($(GRADE),1200)
-GRADE_INPUTS := scripts/kit_update.py $(PLATFORM_DIR)/banned_cells.txt
+GRADE_INPUTS := mk/grade.mk scripts/kit_update.py $(PLATFORM_DIR)/banned_cells.txt
 lane-synth top-synth: kit
 else
 GRADE_INPUTS :=

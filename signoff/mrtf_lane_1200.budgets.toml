@@ -8,8 +8,9 @@ sdc = ["constraints/1200/mrtf_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/1200/mrtf_lane_shift.sdc"]
 
-# port budgets of the partition: the top's (release 1.0's shares of 834 ps, rounded up to the ps) plus
-# 160 ps for its port buffer, wire, repeater and hold buffers
+# port budgets of the partition: the top's (release 1.0's shares of 834 ps, rounded up to the ps) plus the
+# top's measured share of the path (port buffer, wire, repeaters and hold buffers), 170 ps on inputs and
+# 260 ps on outputs
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -17,18 +18,18 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "col*"
-input_ns = [0.0, 0.534]
-output_ns = [0.0, 0.534]
+input_ns = [0.0, 0.544]
+output_ns = [0.0, 0.634]
 
 [[timing.port]]
 name = "sel*"
-input_ns = [0.0, 0.534]
-output_ns = [0.0, 0.534]
+input_ns = [0.0, 0.544]
+output_ns = [0.0, 0.634]
 
 [[timing.port]]
 name = "res*"
-input_ns = [0.0, 0.579]
-output_ns = [0.0, 0.494]
+input_ns = [0.0, 0.589]
+output_ns = [0.0, 0.594]
 
 # broadcast bus and reset, from registers in the top's channels
 [[timing.port]]

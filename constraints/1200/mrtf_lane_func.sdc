@@ -23,22 +23,24 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # budgets from the mean clock arrival
+# Each is the top's budget plus the top's measured share of the path: 170 ps on inputs and 260 ps on outputs,
+# since back-row outputs cross the front row and carry hold buffers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # column and selection ports
 set stream_in [get_ports {col*_valid col*_data[*] col*_null sel_valid sel_mask[*] sel_dense[*] sel_rows[*] sel_first}]
-set_input_delay {*}$outside -max 534 $stream_in
+set_input_delay {*}$outside -max 544 $stream_in
 set_input_delay {*}$outside -min 0 $stream_in
 set stream_ready [get_ports {col*_ready sel_ready}]
-set_output_delay {*}$outside -max 534 $stream_ready
+set_output_delay {*}$outside -max 634 $stream_ready
 set_output_delay {*}$outside -min 0 $stream_ready
 
 # result port
 set result_out [get_ports {res_valid res_pass res_offset[*]}]
-set_output_delay {*}$outside -max 494 $result_out
+set_output_delay {*}$outside -max 594 $result_out
 set_output_delay {*}$outside -min 0 $result_out
-set_input_delay {*}$outside -max 579 [get_ports res_ready]
+set_input_delay {*}$outside -max 589 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
 
 # broadcast bus and reset
