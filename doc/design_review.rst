@@ -35,7 +35,8 @@ covers it. Bench runs are named by their ``+test`` plusarg in
      - high
      - Loads are broadcast as 64-bit beats, and each lane assembles the
        block. The partition has 460 pins.
-     - top global route with no channel overflow (not run yet)
+     - top global route with no channel overflow: run 5 (at placement,
+       after the tree and after repair) and run 10 (on the final grid)
    * - R3
      - Page statistics compared with unnormalized summaries. An INT32 key
        with summary [-10, 10] and a page of [-5, 5] is skipped, yet its
@@ -222,3 +223,63 @@ the fix names the corrected text.
      - The floorplan check holds placed utilization to 52 +- 3%; the
        current build places at 51.7%.
      - floorplan check in CI
+
+Review of the 1.2 GHz grade plan
+--------------------------------
+
+The plan for the 1.2 GHz grade (833.3 ps, on the updated kit, in release
+1.0's footprint) was reviewed against the requirements by reading, before it
+was taken up. Rows G1 to G5 are the cases that the reading showed. No RTL change
+was needed for the grade, so its plan had no further review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Port budgets kept in ps do not fit 833.3 ps. From a column input,
+       833.3 - 420 - 28 (uncertainty) - about 28 (5% on the capture clock)
+       leaves 357 ps for the top's share (up to 139 ps) and the partition's
+       input path (about 220 ps).
+     - high
+     - The top's budgets are release 1.0's shares of the period (374, 419
+       and 334 ps). The partition's are the top's plus the top's measured
+       share, 170 ps on inputs and 260 ps on outputs.
+     - the grade's sdc and slack checks; flat timing by class (runs 14 and
+       15)
+   * - G2
+     - Skew on purpose at port registers cost hold in shift at FF and
+       thousands of hold buffers in runs 5 and 6.
+     - medium
+     - No skew on purpose at port registers. The grade needed none
+       anywhere: the top's registers stay balanced to the partitions'
+       register mean, as in release 1.0.
+     - flat hold at FF in func and shift (runs 14 and 15)
+   * - G3
+     - The partition's measured worst path, the hash's last stage, was
+       missing from the path classes.
+     - medium
+     - Hash class added, with the RTL option of splitting the half rounds
+       kept in reserve.
+     - the first timing run, sorted by class (run 13)
+   * - G4
+     - Six configurations in one run leave little of a session for
+       closure.
+     - high
+     - ``make signoff-1200`` signs off the grade alone, and
+       ``make signoff-1066`` is release 1.0's run; ``make signoff`` runs
+       both.
+     - run 15
+   * - G5
+     - A parameter override cannot keep release 1.0's RTL, since the
+       partition is instantiated at the top without one.
+     - medium
+     - The grade has its own constraints, design descriptions and
+       configurations; an RTL change would go into ``defines`` of its own
+       design descriptions. The grade kept release 1.0's RTL.
+     - release 1.0's clean run on the release 1.1 commit (run 16)

@@ -176,8 +176,9 @@ Hand-off views
 
 Both levels are handed over as one set of views for each state of the
 layout. ``make handoff`` writes the views of ``mrtf_lane`` and ``mrtf_top``
-before the kit update ECO into ``build/handoff/pre/LEVEL/`` and after it into
-``build/handoff/post/LEVEL/``. Each view is written from the final routed
+before the kit update ECO into ``build/handoff/pre/LEVEL/``, after it into
+``build/handoff/post/LEVEL/``, and those of the 1.2 GHz grade into
+``build/handoff/1200/LEVEL/``. Each view is written from the final routed
 database of its level. The top is timed with the partition's views of the same
 set, so the two levels of one set agree. A level's folder is moved into place
 only once all its parts and the constraints check have passed, and a missing
@@ -369,6 +370,48 @@ ECO. The partition's own latency adds to that, so its registers stand within a
 few ps of the top's registers. The mean arrival of the budgets is 15 to 19 ps
 later than the mean in the table, because the constraints drive ``clk`` with
 ``BUFx2_ASAP7_75t_R``.
+
+The 1.2 GHz grade
+-----------------
+
+The grade drops into the same place in the chip as release 1.0: its outlines,
+partition placements, pins, pin order, supply pins, bump plan and scan chains
+are the same, and its RTL is release 1.0's. The sign-off configurations
+``mrtf_lane_1200`` and ``mrtf_top_1200`` hold ports, pins, pin order and
+outline against release 1.0's layouts. What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (after the ECO)
+     - 1.2 GHz grade
+   * - ``core_clk``
+     - 937.5 ps
+     - 833.3 ps
+   * - Top budgets
+     - 420, 470 and 375 ps
+     - 374, 419 and 334 ps, the same shares of the period
+   * - Partition budgets
+     - the top's plus 160 ps
+     - the top's plus 170 ps (inputs) and 260 ps (outputs)
+   * - Kit
+     - installed kit, moved to the updated kit by ECO
+     - updated kit from synthesis on
+   * - Constraints
+     - ``constraints/``
+     - ``constraints/1200/``
+   * - Build folders
+     - ``build/flow``, ``build/flow-top``, ``build/eco``
+     - ``build/g1200/flow``, ``build/g1200/flow-top``
+   * - Hand-off views
+     - ``build/handoff/post/``
+     - ``build/handoff/1200/``
+
+Every cell, net and placement inside the outlines may differ between the
+grades, so use each grade's own views together and never mix a partition of
+one grade with the top of the other. The grade's power at its workload is
+higher with the clock; the drop figures of each grade are in the README.
 
 Kit update
 ----------

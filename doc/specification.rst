@@ -695,6 +695,70 @@ cell and every SLVT flop, so that the kit update that bans them needs no
 logic change. RVT and SLVT cells are used where slack allows or demands, and
 SLVT is at most 35% of the instances at each level.
 
+1.2 GHz grade
+-------------
+
+Release 1.1 adds a grade for LPDDR5X-9600, whose controller clock is 1.2 GHz
+(833.3 ps). It has the RTL, pins, pin order and outlines of release 1.0 and is
+built on the updated kit from synthesis on, so it has no xp33 cell and no
+SLVT flop at any level. Everything in this specification holds for it but the
+clock period and the port budgets below. Row latency (at most 14 cycles) and
+page latency (at most 6 cycles) count cycles of the 833.3 ps clock.
+
+The top's budgets keep release 1.0's share of the cycle, because the
+neighbouring decode stage and result buffer run on the same clock.
+
+.. list-table:: Top budgets of the 1.2 GHz grade (mode ``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Share of the period
+     - Input or output delay
+   * - Column and selection inputs and ``ready`` outputs
+     - 44.8%
+     - 0 to 374 ps
+   * - Result valid, pass, offset
+     - 40.0%
+     - 0 to 334 ps
+   * - Result ``ready``, page-statistics inputs, skip ``ready``
+     - 50.2%
+     - 0 to 419 ps
+   * - Page-statistics ``ready``, skip valid and page
+     - 44.8%
+     - 0 to 374 ps
+
+The partition's budgets are the top's plus the top's share of the path, as
+measured at SS on the grade's first layouts (run 14): up to 156 ps on column
+inputs, 136 ps on selection inputs and 124 ps on ``res_ready``, and up to
+235 ps on ``ready`` outputs and 258 ps on result outputs of back-row lanes,
+whose wires cross the front row and carry hold buffers. The allowances are
+170 ps on inputs and 260 ps on outputs.
+
+.. list-table:: Partition budgets of the 1.2 GHz grade (mode ``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``col*`` and ``sel*`` inputs
+     - 0 to 544 ps
+     -
+   * - ``col*_ready``, ``sel_ready``
+     -
+     - 0 to 634 ps
+   * - ``res_valid``, ``res_pass``, ``res_offset``
+     -
+     - 0 to 594 ps
+   * - ``res_ready``
+     - 0 to 589 ps
+     -
+   * - ``cfg_*``, ``rst_n``
+     - 0 to 400 ps
+     -
+
+Every SRAM draws at least 2.25 mW in the grade's drop analysis (2.0 mW scaled
+to the clock).
+
 Memories
 --------
 

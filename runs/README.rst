@@ -151,3 +151,23 @@ named in its record.
      - 0 judged at every level
      - 3,516 (partition), 2,259 (top)
      - `release 1.0 <012-release.rst>`_
+   * - 13
+     - both
+     - release 1.0 after the ECO, timed at 833.3 ps with the grade's constraints
+     - -56.6 partition, -41.2 top, -56.6 flat (sign-off and flat, SS)
+     - -9.2 ns partition, -0.21 ns top, -72.3 ns flat
+     - +11.2, +6.4 (FF)
+     - not routed anew
+     - not run
+     - 3,517 (partition), 2,259 (top)
+     - `release 1.0 at 1.2 GHz <013-grade-measurement.rst>`_
+   * - 14
+     - both
+     - 1.2 GHz grade on the updated kit, to routing; outline and budget split fixed
+     - +13.2 partition, +11.0 top, +7.9 flat (sign-off and flat, SS)
+     - 0
+     - +9.6, +8.9, +8.9 flat (FF)
+     - 0
+     - not run
+     - 3,573 (partition), 2,447 (top)
+     - `1.2 GHz grade <014-grade-implementation.rst>`_
