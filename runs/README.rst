@@ -171,3 +171,13 @@ named in its record.
      - not run
      - 3,573 (partition), 2,447 (top)
      - `1.2 GHz grade <014-grade-implementation.rst>`_
+   * - 15
+     - both
+     - release 1.1: make signoff-1200 from a clean checkout, make release-1200
+     - +13.2 partition, +11.0 top, +7.9 flat (sign-off and flat, SS)
+     - 0
+     - +9.6, +8.9, +8.9 flat (FF)
+     - 0
+     - 0 judged at both levels
+     - 3,573 (partition), 2,447 (top)
+     - `release 1.1 <015-grade-signoff.rst>`_

@@ -17,6 +17,24 @@ mrtf_lane,setup_slack_ns,0.0468
 mrtf_lane,synth_cells,19698
 mrtf_lane,timed_endpoints,19842
 mrtf_lane,wire_length_um,192419
+mrtf_lane_1200,bench_cycles,1925
+mrtf_lane_1200,bench_lane_rows_per_cycle,1
+mrtf_lane_1200,bench_load_group0_rows_per_cycle,0.797
+mrtf_lane_1200,bench_load_rows_per_cycle,0.984
+mrtf_lane_1200,bench_page_latency_cycles,4
+mrtf_lane_1200,bench_row_latency_cycles,8
+mrtf_lane_1200,cell_area_um2,3504.86
+mrtf_lane_1200,core_area_um2,11734.9
+mrtf_lane_1200,die_area_um2,11736.6
+mrtf_lane_1200,excepted_endpoints,0
+mrtf_lane_1200,exceptions,2
+mrtf_lane_1200,hold_slack_ns,0.009581
+mrtf_lane_1200,period_ns,0.8333
+mrtf_lane_1200,power_mw,33.1285
+mrtf_lane_1200,setup_slack_ns,0.013197
+mrtf_lane_1200,synth_cells,19819
+mrtf_lane_1200,timed_endpoints,19842
+mrtf_lane_1200,wire_length_um,190427
 mrtf_lane_eco,bench_cycles,1925
 mrtf_lane_eco,bench_lane_rows_per_cycle,1
 mrtf_lane_eco,bench_load_group0_rows_per_cycle,0.797
@@ -54,6 +72,25 @@ mrtf_top,setup_slack_ns,0.058626
 mrtf_top,synth_cells,5503
 mrtf_top,timed_endpoints,14860
 mrtf_top,wire_length_um,365801
+mrtf_top_1200,bench_cycles,1925
+mrtf_top_1200,bench_lane_rows_per_cycle,1
+mrtf_top_1200,bench_load_group0_rows_per_cycle,0.797
+mrtf_top_1200,bench_load_rows_per_cycle,0.984
+mrtf_top_1200,bench_page_latency_cycles,4
+mrtf_top_1200,bench_row_latency_cycles,8
+mrtf_top_1200,cell_area_um2,2153.31
+mrtf_top_1200,core_area_um2,144189
+mrtf_top_1200,die_area_um2,144342
+mrtf_top_1200,excepted_endpoints,4
+mrtf_top_1200,exceptions,8
+mrtf_top_1200,hold_slack_ns,0.008888
+mrtf_top_1200,max_delays_ns,0.5
+mrtf_top_1200,period_ns,0.8333
+mrtf_top_1200,power_mw,272.012
+mrtf_top_1200,setup_slack_ns,0.010971
+mrtf_top_1200,synth_cells,5497
+mrtf_top_1200,timed_endpoints,14860
+mrtf_top_1200,wire_length_um,370793
 mrtf_top_eco,bench_cycles,1925
 mrtf_top_eco,bench_lane_rows_per_cycle,1
 mrtf_top_eco,bench_load_group0_rows_per_cycle,0.797

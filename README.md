@@ -5,23 +5,64 @@ data-warehouse accelerator. Each of its eight probe lanes takes one row a
 cycle, builds a composite key of up to four columns, and passes or rejects the
 row by a blocked Bloom filter and a min-max range check. The top also prunes
 whole pages from their statistics before they are decoded. It is built in
-ASAP7 at 1.066 GHz (937.5 ps) as one partition, `mrtf_lane` with eight
-256x64 SRAMs, placed eight times under the top `mrtf_top`, and moved to an
-update of the kit by an ECO.
+ASAP7 as one partition, `mrtf_lane` with eight 256x64 SRAMs, placed eight
+times under the top `mrtf_top`, in two speed grades with the same RTL,
+footprint and pins:
 
-**Release 1.0** is commit `a1e1730`, and its layouts are those of commit
-`1b473e7`. One `make signoff` from a clean checkout gave `SIGNOFF PASS` for
-both levels before and after the kit update ECO, with every own check
-passing, and `make release` passed the release bars on both post-ECO
-configurations (run 12). Nothing stands in the pending list.
+- the 1.2 GHz grade (833.3 ps, for LPDDR5X-9600), built on the updated kit
+  from synthesis on;
+- release 1.0's 1.066 GHz grade (937.5 ps, for LPDDR5X-8533), built on the
+  installed kit and moved to the updated kit by an ECO.
 
-![Routed top: eight partitions in two staggered rows, the back row's lane wires on M7 over the front row](doc/images/mrtf_top.png)
+**Release 1.1** is the commit that records run 15, and its layouts are those of
+commit `79e138e`. One `make signoff-1200` from a clean checkout gave `SIGNOFF
+PASS` for `mrtf_lane_1200` and `mrtf_top_1200`, with every own check passing
+(run 15), and `make release-1200` passed the release bars on both. Release 1.0's
+target, `make signoff-1066`, is run again from a clean checkout of the release
+1.1 commit as run 16; until its record lands, release 1.0's figures below are
+those of run 12 (commit `1b473e7`). Nothing stands in the pending list.
 
-*The routed top of commit `1b473e7`, drawn by `make top-route-picture`: lanes
-0, 2, 4 and 6 in the front row, 1, 3, 5 and 7 in the back row, the top logic
-in the front row's east region, the pin strip along the south edge.*
+![Routed top of the 1.2 GHz grade: eight partitions in two staggered rows, the back row's lane wires on M7 over the front row](doc/images/mrtf_top_1200.png)
 
-## Targets and results
+*The routed top of the 1.2 GHz grade, commit `79e138e`, drawn by `make
+GRADE=1200 top-route-picture`: lanes 0, 2, 4 and 6 in the front row, 1, 3, 5
+and 7 in the back row, the top logic in the front row's east region, the pin
+strip along the south edge. Release 1.0's is
+[doc/images/mrtf_top.png](doc/images/mrtf_top.png).*
+
+## Targets and results of the 1.2 GHz grade
+
+Every figure comes from run 15 in [runs/](runs/), the whole sign-off run of
+each configuration on the updated kit and the project's own checks on the
+same layouts, from a clean checkout of commit `79e138e`. Slack is at SS
+(setup) and FF (hold) with 5% on-chip variation, in both modes.
+
+| Target | Limit | Partition (`mrtf_lane_1200`) | Top (`mrtf_top_1200`) |
+|---|---|---|---|
+| Clock period | 0.834 ns | 833.3 ps | 833.3 ps |
+| Setup slack, both modes | 0 | +13.2 ps | +11.0 ps |
+| Hold slack, both modes | 0 | +9.6 ps | +8.9 ps |
+| Flat timing across the hierarchy, setup / hold | 0 | | +7.9 / +8.9 ps |
+| Static IR drop, worst rail | 1.0% / 2.0% | 0.64% | 1.72% |
+| SRAM power in the drop analysis | at least 2.25 mW | 3.37 mW each | each partition at 33.1 mW |
+| Router markers, DRC markers judged | 0 | 0, 0 | 0, 0 |
+| LVS, routing, grid, placement, macros | pass | pass | pass |
+| Crossings, structure, equivalence, gate-level bench | pass | pass | pass |
+| Ports, pins, pin order, outline against release 1.0 | unchanged | unchanged | unchanged |
+| Clock slew at TT, skew | 60 ps slew | 28.2 ps, 25.0 ps | 30.4 ps, 16.8 ps |
+| Outline (die area goal) | 11,737 / 144,500 um2 | 11,737 um2 | 144,342 um2 |
+| Utilization, placed | 52% | 52.4% | |
+| Channels between partitions | at most 12 um | | 11.984 um, 11.904 um between rows |
+| SLVT share (taps left out) | at most 35% | 19.9% | 20.9% |
+| Banned instances (xp33, SLVT flops) | 0 | 0 | 0 |
+| Rows per cycle, slowest lane | at least 0.99 | | 1.000 |
+| Row latency, page decision latency | at most 14, 6 cycles | | 8, 4 |
+| Mutants caught, all and control; coverage | 85%, 70%; lines and branches | 30/30, 20/20; 100% | 29/30 (the survivor is equivalent), 20/20; 100% |
+| Scan shift through every chain, four-state reset check | pass | | 68 chains, 19 outputs |
+| Power at the workload | | 33.1 mW | 272.0 mW |
+| Placed instances without taps | about 220,000 | 26,946 | 18,436 of its own |
+
+## Targets and results of release 1.0
 
 Every figure comes from the release run of commit `1b473e7` (runs 11 and 12
 in [runs/](runs/)): the whole sign-off run of each configuration, before the
@@ -56,15 +97,25 @@ on-chip variation, in both modes.
 
 Closed:
 
-- Specification, interface and design review (cases R1 to R10, S1 to S4, and
-  C1 to C8 for the changed floorplan and clock plan), the reference model,
-  and a self-checking testbench of twelve runs.
+- Specification, interface and design review (cases R1 to R10, S1 to S4,
+  C1 to C8 for the changed floorplan and clock plan, and G1 to G5 for the
+  1.2 GHz grade), the reference model, and a self-checking testbench of
+  twelve runs.
+- The 1.2 GHz grade: release 1.0's RTL closed at 833.3 ps on the updated kit
+  with no RTL change and no skew on purpose, in release 1.0's footprint
+  (runs 13 and 14). `SIGNOFF PASS` for `mrtf_lane_1200` and `mrtf_top_1200`
+  in one `make signoff-1200` from a clean checkout of commit `79e138e`, with
+  every own check passing: flat timing in both modes at SS and FF, scan shift
+  through all 68 chains, the four-state reset check, the floorplan,
+  utilization, channel and SLVT checks, and the banned-cell count (run 15).
+- The grade's hand-off views (`make handoff`), and what differs between the
+  grades, in the integration notes.
 - RTL of both levels at full size, eight lanes, frozen at commit `5f20dd3`.
 - Both levels at their area goals, with the top's clock trunk, the port
   budget split, hold repaired in both modes, the top's grid fed from its own
   straps, and no M4 spacing fault at the SRAM pins (runs 7 to 10).
-- `SIGNOFF PASS` for `mrtf_lane`, `mrtf_top`, `mrtf_lane_eco` and
-  `mrtf_top_eco` in one `make signoff` from a clean checkout of commit
+- Release 1.0: `SIGNOFF PASS` for `mrtf_lane`, `mrtf_top`, `mrtf_lane_eco`
+  and `mrtf_top_eco` in one `make signoff` from a clean checkout of commit
   `1b473e7`, with every own check passing before and after the ECO: flat
   timing in both modes at SS and FF, scan shift through all 68 chains, the
   four-state reset check, the floorplan, utilization, channel and SLVT checks,
@@ -86,7 +137,15 @@ Open, and what the figures rest on:
   partition, 297 of 1,482 at the top). The kit's deck ran on the whole
   partition GDS once, in tiles (run 9), and never on every window of the top.
 - The balance between the top's and the partitions' registers is set at SS.
-  Hold at FF keeps 6.4 ps at the top after the ECO and in flat timing.
+  Hold at FF keeps 6.4 ps at release 1.0's top after the ECO and in flat
+  timing, and 8.9 ps in the 1.2 GHz grade.
+- The top's share of the partition's output paths is mostly hold buffers,
+  and grew to 291 ps on the grade's final layouts against the 260 ps that the
+  partition's output budgets allow. The partition keeps 49.8 to 58.6 ps on
+  those outputs, and the top's and the flat timing hold the whole paths (run
+  14).
+- Release 1.0's target on the release 1.1 commit (run 16) is the last run of
+  release 1.1; until it is recorded, release 1.0's figures are run 12's.
 
 The constraints set no `set_max_transition -clock_path`, so no clock-path
 slew check of the project's own is needed; the sign-off command holds the
@@ -116,9 +175,12 @@ folder `build/` may be a link to a cache folder.
 | `make kit`, `make kit-test` | the updated kit in `build/kit`, and its check against the installed kit |
 | `make lane-eco`, `make top-eco` | the kit update ECO on each level's routed database |
 | `make lane-eco-signoff`, `make top-eco-signoff` | the whole sign-off run of each level after the ECO |
-| `make handoff` | the hand-off views of both levels before and after the ECO, in `build/handoff` |
-| `make signoff` | both levels to GDS before and after the ECO, the four sign-off runs and every own check (`SIGNOFF_FLAGS=--record` records their figures) |
-| `make release` | the release bars on both levels after the ECO, once their figures are recorded |
+| `make handoff` | the hand-off views of both levels: release 1.0 before and after the ECO, and the 1.2 GHz grade, in `build/handoff` |
+| `make signoff-1066` | release 1.0: both levels to GDS before and after the ECO, the four sign-off runs and every own check |
+| `make signoff-1200` | the 1.2 GHz grade: release 1.0's start databases, both levels to GDS on the updated kit, the two sign-off runs and every own check |
+| `make signoff` | both of the above, one after the other (`SIGNOFF_FLAGS=--record` records their figures) |
+| `make release-1066`, `make release-1200`, `make release` | the release bars of each grade, or both, once their figures are recorded |
+| `make GRADE=1200 TARGET` | any build or check target above on the 1.2 GHz grade, in `build/g1200` |
 
 Each layout stage saves a database and is skipped when the content of its
 inputs has not changed.
@@ -130,7 +192,7 @@ inputs has not changed.
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/`, `sim/` | RTL of both levels; the project's model of the SRAM |
 | `model/`, `tests/cases/`, `tb/` | reference model, generated cases, testbench |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode; `constraints/1200/` for the 1.2 GHz grade |
 | `flow/` | layout, ECO and hand-off scripts of both levels |
 | `tools/` | tool commands, synthesis scripts and tool notes |
 | `signoff/`, `designs/` | sign-off configurations, limits and design descriptions |
