@@ -181,3 +181,13 @@ named in its record.
      - 0 judged at both levels
      - 3,573 (partition), 2,447 (top)
      - `release 1.1 <015-grade-signoff.rst>`_
+   * - 16
+     - both
+     - release 1.0's make signoff-1066 from a clean checkout of the release 1.1 commit
+     - +46.8, +58.6 before the ECO; +42.3, +55.4 after (sign-off, SS)
+     - 0
+     - +11.0, +8.5 before; +11.2, +6.4 after (FF)
+     - 0
+     - 0 judged at every level
+     - 3,516 (partition), 2,259 (top)
+     - `release 1.0 on 1.1 <016-release-1.0-on-1.1.rst>`_

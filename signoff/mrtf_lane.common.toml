@@ -6,7 +6,7 @@
 # flow/top/bump_sources.py --landing u_lane0 from the top's final DEF.
 # power.macro_mw is not set, because each SRAM draws 3.0 mW from its Liberty at the
 # workload (2.87 mW on its clock pin), above the 2.0 mW that the drop analysis needs,
-# and the key takes no zero.
+# and 3.37 mW at 1.2 GHz, above that grade's 2.25 mW; the key takes no zero.
 [power]
 sources.VDD = [
     ["M6", 10, 0.897], ["M6", 20, 0.897], ["M6", 30, 0.897], ["M6", 40, 0.897], ["M6", 50, 0.897], ["M6", 60, 0.897], ["M6", 70, 0.897], ["M6", 80, 0.897], ["M6", 90, 0.897], ["M6", 100, 0.897], ["M6", 110, 0.897],

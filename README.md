@@ -14,13 +14,14 @@ footprint and pins:
 - release 1.0's 1.066 GHz grade (937.5 ps, for LPDDR5X-8533), built on the
   installed kit and moved to the updated kit by an ECO.
 
-**Release 1.1** is the commit that records run 15, and its layouts are those of
-commit `79e138e`. One `make signoff-1200` from a clean checkout gave `SIGNOFF
-PASS` for `mrtf_lane_1200` and `mrtf_top_1200`, with every own check passing
-(run 15), and `make release-1200` passed the release bars on both. Release 1.0's
-target, `make signoff-1066`, is run again from a clean checkout of the release
-1.1 commit as run 16; until its record lands, release 1.0's figures below are
-those of run 12 (commit `1b473e7`). Nothing stands in the pending list.
+**Release 1.1** is commit `e753f2f`, and its layouts are those of commit
+`79e138e`. One `make signoff-1200` from a clean checkout gave `SIGNOFF PASS`
+for `mrtf_lane_1200` and `mrtf_top_1200`, with every own check passing (run
+15), and `make release-1200` passed the release bars on both. Release 1.0's
+own target, `make signoff-1066`, run from a clean checkout of commit
+`e753f2f`, still gave `SIGNOFF PASS` for its four configurations with every own
+check passing and the figures of run 12 (run 16). Nothing stands in the
+pending list.
 
 ![Routed top of the 1.2 GHz grade: eight partitions in two staggered rows, the back row's lane wires on M7 over the front row](doc/images/mrtf_top_1200.png)
 
@@ -65,9 +66,10 @@ same layouts, from a clean checkout of commit `79e138e`. Slack is at SS
 ## Targets and results of release 1.0
 
 Every figure comes from the release run of commit `1b473e7` (runs 11 and 12
-in [runs/](runs/)): the whole sign-off run of each configuration, before the
-ECO on the installed kit and after it on the updated kit, and the project's
-own checks on the same layouts. Slack is at SS (setup) and FF (hold) with 5%
+in [runs/](runs/)), and run 16 gave the same figures on the release 1.1
+commit: the whole sign-off run of each configuration, before the ECO on the
+installed kit and after it on the updated kit, and the project's own checks
+on the same layouts. Slack is at SS (setup) and FF (hold) with 5%
 on-chip variation, in both modes.
 
 | Target | Limit | Partition | Partition after ECO | Top | Top after ECO |
@@ -115,11 +117,12 @@ Closed:
   budget split, hold repaired in both modes, the top's grid fed from its own
   straps, and no M4 spacing fault at the SRAM pins (runs 7 to 10).
 - Release 1.0: `SIGNOFF PASS` for `mrtf_lane`, `mrtf_top`, `mrtf_lane_eco`
-  and `mrtf_top_eco` in one `make signoff` from a clean checkout of commit
-  `1b473e7`, with every own check passing before and after the ECO: flat
+  and `mrtf_top_eco` in one whole run from a clean checkout of commit
+  `1b473e7` (run 12) and again of the release 1.1 commit `e753f2f` (run
+  16), with every own check passing before and after the ECO: flat
   timing in both modes at SS and FF, scan shift through all 68 chains, the
   four-state reset check, the floorplan, utilization, channel and SLVT checks,
-  and the banned-cell count (run 12).
+  and the banned-cell count.
 - The kit update ECO: no banned instance at any level, setup back to its
   pre-update slack, ports, pins, pin order, outline, logic and clock tree
   unchanged (run 11).
@@ -144,8 +147,6 @@ Open, and what the figures rest on:
   partition's output budgets allow. The partition keeps 49.8 to 58.6 ps on
   those outputs, and the top's and the flat timing hold the whole paths (run
   14).
-- Release 1.0's target on the release 1.1 commit (run 16) is the last run of
-  release 1.1; until it is recorded, release 1.0's figures are run 12's.
 
 The constraints set no `set_max_transition -clock_path`, so no clock-path
 slew check of the project's own is needed; the sign-off command holds the
