@@ -320,3 +320,4 @@ release-1200:
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_1200.toml --release --out build/signoff/release_top_1200
 include mk/eco.mk
 include mk/handoff.mk
+include mk/str8.mk

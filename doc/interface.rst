@@ -222,6 +222,12 @@ a type defines are taken and ignored.
      - none
      - taken and ignored
 
+Page minimum and maximum, and summary minimum and maximum, are raw column
+values in the port's byte order for every key type. For a STRING8 position
+they hold the 8-byte prefix of the page's or the build side's minimum and
+maximum string, byte 0 in bits 7 to 0, and the top reverses them as it
+normalizes them. The counts beat is never normalized.
+
 A configuration packet clears the filter-valid bit when its header is taken.
 Its key settings apply from the header, and its summaries as their beats
 arrive. A position whose three summary beats do not all arrive keeps its old
@@ -260,7 +266,10 @@ Key settings (``KEYS``)
        port of key ``j``
 
 The reset value is 0xe4eeee23: four positions, ``k`` = 8, not null-aware,
-RAW64 everywhere, key ``j`` from port ``j``. Two positions may name the same
+type code 14 everywhere (RAW64 in releases 1.0 and 1.1, STRING8 in release
+1.2), key ``j`` from port ``j``. The filter is not valid after reset, and a
+configuration packet writes every field before the filter can be enabled,
+so the reset types never decide a row. Two positions may name the same
 port. The used ports are those that positions ``0`` to ``key_count`` name.
 
 Lane registers on the ``cfg_`` bus

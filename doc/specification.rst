@@ -120,9 +120,28 @@ is zero.
      - FLOAT64
      - ``f = v``, made canonical, then ``~f`` if ``f[63]`` is set, else
        ``f`` with bit 63 inverted
-   * - 14, 15
+   * - 14
+     - STRING8 (release 1.2); RAW64 in releases 1.0 and 1.1
+     - ``v`` with its eight bytes reversed: byte 0 (bits 7:0) of ``v``
+       becomes bits 63:56
+   * - 15
      - RAW64
      - ``v``
+
+A STRING8 port value holds the first eight bytes of a string in binary
+collation, byte 0 in bits 7:0, with zero bytes after a string shorter than
+eight bytes. Reversing the bytes makes unsigned order of the normalized
+values the byte-wise lexicographic order of the 8-byte prefixes, so ``ab``
+(0x6261) orders below ``b`` (0x62) and a prefix orders below every longer
+string that starts with it. Strings that share their first eight bytes
+normalize to one value. Their summaries and page bounds are the prefixes of
+the minimum and maximum strings, which keeps the range check and page
+pruning conservative, and such keys hash alike, which raises the false
+positive rate but never rejects a matching row.
+
+Code 14 reads as RAW64 on parts of releases 1.0 and 1.1, and the block has no
+readable version. Use code 15 for RAW64 on every part, and code 14 only on a
+part known to be release 1.2 (see *Integration notes*).
 
 A float is made canonical before it is ordered: both zeros become +0 (every
 bit 0), and every NaN (exponent all ones, fraction not zero) becomes the
@@ -225,7 +244,9 @@ type. The formats are in *Marialite-RTF interface*. In brief:
 * A configuration packet (type 2) carries the key count, bits per key, the
   null-aware flag, the key types and the key map, and then the summaries of
   the used positions as raw column values. It clears the filter-valid bit at
-  its header, before any of its settings is changed.
+  its header, before any of its settings is changed. A STRING8 summary is
+  sent as the port value of its prefix (byte 0 in bits 7:0), never already
+  reversed, since the top normalizes it like a key.
 * A load packet (type 3) carries a first block index and then the blocks, four
   64-bit beats a block, slice 0 first. Blocks follow each other in index
   order, modulo 512.
