@@ -413,6 +413,92 @@ grades, so use each grade's own views together and never mix a partition of
 one grade with the top of the other. The grade's power at its workload is
 higher with the clock; the drop figures of each grade are in the README.
 
+Release 1.2: the STRING8 key type
+---------------------------------
+
+Release 1.2 is the 1.2 GHz grade with one more key type, ``STRING8`` (code
+14), made by an ECO on release 1.1's routed layouts. Its outlines, pins, pin
+order, partition places, supply pins, bump plan, clock tree and scan chains
+are release 1.1's, and so are the constraints and budgets.
+
+Type codes by release
+~~~~~~~~~~~~~~~~~~~~~
+
+The block has no readable version, and parts of releases 1.0 and 1.1 read
+code 14 as ``RAW64``. A ``STRING8`` filter sent to such a part hashes the
+unreversed keys and compares the raw port values, in which the eighth byte
+weighs most (``b`` then orders below ``ab``). It rejects matching rows and
+skips pages that hold them, with no error. Software must therefore follow this table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Releases 1.0 and 1.1
+     - Release 1.2
+     - Software use
+   * - 0 to 13
+     - as specified
+     - as specified
+     - on every part
+   * - 14
+     - ``RAW64``
+     - ``STRING8``
+     - only on a part whose chip identifies it as release 1.2
+   * - 15
+     - ``RAW64``
+     - ``RAW64``
+     - for ``RAW64`` on every part
+
+The ``KEYS`` reset value names code 14 in every position. The filter is not
+valid after reset and every configuration packet writes the key types, so
+the reset types never decide a row on any release.
+
+Choosing STRING8
+~~~~~~~~~~~~~~~~
+
+A ``STRING8`` key is the first eight bytes of the string, so strings that
+share those bytes normalize to one value. Where the build side's keys share
+their first eight bytes (URLs that start with ``https://``, identifiers with a
+fixed prefix), the Bloom probe, the min-max check and page pruning pass every
+row. No matching row is lost, but the filter does no work. Choose ``STRING8``
+only where the build side's 8-byte prefixes are selective. Send summaries and
+page bounds as the raw prefixes of the minimum and maximum strings, byte 0 in
+bits 7 to 0, never already reversed.
+
+What differs from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Code 14
+     - ``RAW64``
+     - ``STRING8``
+   * - RTL and bench
+     - ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``
+     - the same with the patches of ``eco/str8/`` applied, in
+       ``build/str8/src/``
+   * - Layouts
+     - ``build/g1200/flow``, ``build/g1200/flow-top``
+     - ``build/str8/eco/mrtf_lane``, ``build/str8/eco/mrtf_top``
+   * - Sign-off configurations
+     - ``mrtf_lane_1200``, ``mrtf_top_1200``
+     - ``mrtf_lane_str8``, ``mrtf_top_str8``
+   * - Hand-off views
+     - ``build/handoff/1200/``
+     - ``build/handoff/str8/``
+
+Ports, pins, pin order, outline and the clock tree are the same in both
+releases, which each configuration's ``[frozen]`` table checks. Inside the
+outlines the ECO adds cells beside the key registers of each lane and beside
+the top's page-bound and broadcast registers, and the timing views of the
+partition change by the repair around them. Use release 1.2's partition
+views with release 1.2's top only.
+
 Kit update
 ----------
 

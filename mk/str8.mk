@@ -17,6 +17,8 @@ STR8_LANE_FROM := build/g1200/flow/mrtf_lane/8_final/8_final.odb
 STR8_TOP_FROM  := build/g1200/flow-top/11_final.odb
 STR8_TOP_LEF   := build/g1200/flow-top/views/mrtf_lane.lef
 
+include tools/str8.mk
+
 STR8_PATCHES  := $(sort $(wildcard eco/str8/*.patch))
 STR8_SOURCES  := $(shell find rtl tb model sim tests/cases -type f -not -name '*.pyc' | sort)
 STR8_LANE_RTL  = $(addprefix $(STR8_SRC)/,$(LANE_RTL))
@@ -34,13 +36,28 @@ str8-model: str8-src
 	python3 -m unittest discover -s $(STR8_SRC)/model -p 'test_*.py' -v
 
 # synthesis of the patched RTL, the reference of the equivalence checks
+# Release 1.1's RTL is built again first, and must give release 1.1's netlist byte for byte. Its choices
+# then build the patched RTL, so that the units that the change leaves alone keep their form and the
+# routed netlist can be proved against the reference unit by unit.
 str8-ref: str8-ref-lane str8-ref-top
 
-str8-ref-lane: str8-src kit
-	$(MAKE) GRADE=1200 LANE_BUILD=$(STR8_REF_LANE) STAMPS=$(STR8_STAMPS)/ref LANE_RTL="$(STR8_LANE_RTL)" lane-synth
+str8-ref-lane: str8-src str8-base
+	mkdir -p $(STR8_ROOT)/ref/base_lane $(STR8_REF_LANE)
+	$(STAGE) $(STR8_STAMPS)/ref_base_lane "tools/synth/str8_ref.tcl $(STR8_SDC_DIR)/mrtf_lane_func.sdc $(KIT_DIR)/banned_cells.txt $(LANE_RTL)" \
+		"$(call STR8_SYNTH,mrtf_lane,$(STR8_ROOT)/ref/base_lane,-,$(LANE_RTL)) > $(STR8_ROOT)/ref/base_lane/synth.log 2>&1"
+	cmp $(STR8_ROOT)/ref/base_lane/synth.v build/g1200/flow/mrtf_lane/synth.v
+	$(STAGE) $(STR8_STAMPS)/ref_lane "tools/synth/str8_ref.tcl $(STR8_SDC_DIR)/mrtf_lane_func.sdc $(STR8_ROOT)/ref/base_lane/choices.txt $(STR8_LANE_RTL)" \
+		"$(call STR8_SYNTH,mrtf_lane,$(STR8_REF_LANE),$(STR8_ROOT)/ref/base_lane/choices.txt,$(STR8_LANE_RTL)) > $(STR8_REF_LANE)/synth.log 2>&1"
+	grep 'FLOW-063' $(STR8_REF_LANE)/synth.log
 
-str8-ref-top: str8-src kit
-	$(MAKE) GRADE=1200 TOP_BUILD=$(STR8_REF_TOP) STAMPS=$(STR8_STAMPS)/ref TOP_RTL="$(STR8_TOP_RTL)" top-synth
+str8-ref-top: str8-src str8-base
+	mkdir -p $(STR8_ROOT)/ref/base_top $(STR8_REF_TOP)
+	$(STAGE) $(STR8_STAMPS)/ref_base_top "tools/synth/str8_ref.tcl $(STR8_SDC_DIR)/mrtf_top_func.sdc $(KIT_DIR)/banned_cells.txt $(TOP_RTL)" \
+		"$(call STR8_SYNTH,mrtf_top,$(STR8_ROOT)/ref/base_top,-,$(TOP_RTL)) > $(STR8_ROOT)/ref/base_top/synth.log 2>&1"
+	cmp $(STR8_ROOT)/ref/base_top/synth.v build/g1200/flow-top/synth.v
+	$(STAGE) $(STR8_STAMPS)/ref_top "tools/synth/str8_ref.tcl $(STR8_SDC_DIR)/mrtf_top_func.sdc $(STR8_ROOT)/ref/base_top/choices.txt $(STR8_TOP_RTL)" \
+		"$(call STR8_SYNTH,mrtf_top,$(STR8_REF_TOP),$(STR8_ROOT)/ref/base_top/choices.txt,$(STR8_TOP_RTL)) > $(STR8_REF_TOP)/synth.log 2>&1"
+	grep 'FLOW-063' $(STR8_REF_TOP)/synth.log
 
 # release 1.1's layouts, built as the grade builds them
 str8-base: kit
@@ -122,3 +139,4 @@ signoff-str8:
 release-str8:
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_str8.toml --release --out build/signoff/release_lane_str8
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_str8.toml --release --out build/signoff/release_top_str8
+include tools/str8_equiv.mk
