@@ -26,7 +26,7 @@ STR8_TOP_RTL   = $(addprefix $(STR8_SRC)/,$(TOP_RTL))
 
 .PHONY: str8-src str8-model str8-ref str8-ref-lane str8-ref-top str8-base \
 	str8-lane-eco str8-lane-gds str8-lane-views str8-top-views str8-top-eco str8-top-gds str8-eco \
-	str8-frozen str8-bench str8-lane-signoff str8-top-signoff signoff-str8 release-str8
+	str8-frozen str8-bench str8-lane-signoff str8-top-signoff signoff-str8 release-str8 str8-pictures str8-endpoints
 
 # patched copy of the sources and the bench's cases
 str8-src:
@@ -140,3 +140,21 @@ release-str8:
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_str8.toml --release --out build/signoff/release_lane_str8
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_str8.toml --release --out build/signoff/release_top_str8
 include tools/str8_equiv.mk
+
+# pictures of the change at both levels
+str8-pictures: str8-eco
+	QT_QPA_PLATFORM=offscreen STR8_LEVEL=lane STR8_DIR=$(STR8_LANE_DIR) STR8_PICTURE=doc/images/mrtf_lane_str8.png \
+		PLATFORM_DIR=$(KIT_DIR) $(VIEWER) -no_splash -exit flow/str8/picture.tcl > $(STR8_LANE_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen STR8_LEVEL=top STR8_DIR=$(STR8_TOP_DIR) STR8_PICTURE=doc/images/mrtf_top_str8.png \
+		PLATFORM_DIR=$(KIT_DIR) $(VIEWER) -no_splash -exit flow/str8/picture.tcl > $(STR8_TOP_DIR)/picture.log 2>&1
+
+# SS setup slack at the changed registers, from a sign-off run of each level: release 1.1's by default,
+# STR8_ENDPOINTS_RUN=str8 for release 1.2's
+STR8_ENDPOINTS_RUN ?= 1200
+STR8_ENDPOINTS = ENDPOINTS_LIB_DIR=$(KIT_DIR)/lib/NLDM ENDPOINTS_SDC=$(STR8_SDC_DIR)/$(1)_func.sdc \
+	ENDPOINTS_TOP=$(1) ENDPOINTS_NETLIST=build/signoff/$(1)_$(STR8_ENDPOINTS_RUN)/layout/final.v \
+	ENDPOINTS_SPEF=build/signoff/$(1)_$(STR8_ENDPOINTS_RUN)/parasitics/SS.spef
+str8-endpoints:
+	$(call STR8_ENDPOINTS,mrtf_lane) sta -no_splash -exit scripts/str8_endpoints.tcl | grep '^endpoints:'
+	$(call STR8_ENDPOINTS,mrtf_top) ENDPOINTS_VIEW=$(if $(filter str8,$(STR8_ENDPOINTS_RUN)),$(STR8_TOP_DIR),build/g1200/flow-top)/views/mrtf_lane_SS.lib \
+		sta -no_splash -exit scripts/str8_endpoints.tcl | grep '^endpoints:'
