@@ -296,11 +296,13 @@ flat-timing-selftest:
 # ---------------------------------------------------------------------------
 
 # SIGNOFF_FLAGS=--record writes each whole run's figures into runs/signoff.csv.
-# signoff-1066 is release 1.0 (both levels before and after the kit update ECO), signoff-1200 the 1.2 GHz
-# grade on the updated kit; make signoff runs both, one after the other, and fails if either fails.
+# signoff-1066 is release 1.0 (both levels before and after the kit update ECO), signoff-1200 release 1.1
+# (the 1.2 GHz grade on the updated kit) and signoff-str8 release 1.2 (the STRING8 ECO on release 1.1).
+# make signoff runs all three, one after the other, and fails if any of them fails.
 .PHONY: signoff signoff-1066 signoff-1200 release release-1066 release-1200
 signoff:
-	status=0; scripts/signoff_all.sh || status=1; scripts/signoff_grade.sh || status=1; exit $$status
+	status=0; scripts/signoff_all.sh || status=1; scripts/signoff_grade.sh || status=1; \
+		scripts/signoff_str8.sh || status=1; exit $$status
 
 signoff-1066:
 	scripts/signoff_all.sh
@@ -308,8 +310,8 @@ signoff-1066:
 signoff-1200:
 	scripts/signoff_grade.sh
 
-# the release bars, once the figures are recorded: release 1.0 after the ECO, and the 1.2 GHz grade
-release: release-1066 release-1200
+# the release bars, once the figures are recorded: release 1.0 after the ECO, release 1.1 and release 1.2
+release: release-1066 release-1200 release-str8
 
 release-1066:
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_eco.toml --release --out build/signoff/release_lane

@@ -1,4 +1,4 @@
-# Hand-off views of both levels: release 1.0 before and after the kit update ECO, and the 1.2 GHz grade
+# Hand-off views of both levels: release 1.0 before and after the kit update ECO, release 1.1 and release 1.2
 # Included at the end of the Makefile, after tools/tools.mk, tools/top.mk and mk/eco.mk.
 
 include tools/handoff.mk
@@ -28,6 +28,14 @@ HANDOFF_1200_LANE_GDS ?= build/g1200/flow/mrtf_lane/final.gds
 HANDOFF_1200_TOP      ?= build/g1200/flow-top/11_final
 HANDOFF_1200_TOP_GDS  ?= build/g1200/flow-top/final.gds
 
+# release 1.2: the STRING8 ECO's databases and merged GDS, the updated kit and the grade's constraints
+HANDOFF_STR8_KIT      ?= build/kit
+HANDOFF_STR8_SDC_DIR  ?= constraints/1200
+HANDOFF_STR8_LANE     ?= build/str8/eco/mrtf_lane/mrtf_lane
+HANDOFF_STR8_LANE_GDS ?= build/str8/eco/mrtf_lane/mrtf_lane.gds
+HANDOFF_STR8_TOP      ?= build/str8/eco/mrtf_top/mrtf_top
+HANDOFF_STR8_TOP_GDS  ?= build/str8/eco/mrtf_top/mrtf_top.gds
+
 # $(call HANDOFF_LEVEL,PHASE,DESIGN,DATABASE WITHOUT .odb,GDS,KIT[,CONSTRAINT FOLDER])
 # The top is timed with the partition views of the same phase.
 HANDOFF_LEVEL = HANDOFF_DB=$(3).odb HANDOFF_DEF=$(3).def HANDOFF_GDS=$(4) HANDOFF_KIT=$(5) \
@@ -36,9 +44,9 @@ HANDOFF_LEVEL = HANDOFF_DB=$(3).odb HANDOFF_DEF=$(3).def HANDOFF_GDS=$(4) HANDOF
                 $(HANDOFF_TOOLS) scripts/handoff.sh $(2)
 
 .PHONY: handoff handoff-pre handoff-post handoff-pre-lane handoff-pre-top handoff-post-lane handoff-post-top \
-	handoff-1200 handoff-1200-lane handoff-1200-top handoff-selftest
+	handoff-1200 handoff-1200-lane handoff-1200-top handoff-str8 handoff-str8-lane handoff-str8-top handoff-selftest
 
-handoff: handoff-pre handoff-post handoff-1200
+handoff: handoff-pre handoff-post handoff-1200 handoff-str8
 
 handoff-pre: handoff-pre-top
 
@@ -66,6 +74,14 @@ handoff-1200-lane:
 handoff-1200-top: handoff-1200-lane
 	$(MAKE) GRADE=1200 top-gds
 	$(call HANDOFF_LEVEL,1200,mrtf_top,$(HANDOFF_1200_TOP),$(HANDOFF_1200_TOP_GDS),$(HANDOFF_1200_KIT),$(HANDOFF_1200_SDC_DIR))
+
+handoff-str8: handoff-str8-top
+
+handoff-str8-lane: str8-lane-gds
+	$(call HANDOFF_LEVEL,str8,mrtf_lane,$(HANDOFF_STR8_LANE),$(HANDOFF_STR8_LANE_GDS),$(HANDOFF_STR8_KIT),$(HANDOFF_STR8_SDC_DIR))
+
+handoff-str8-top: handoff-str8-lane str8-top-gds
+	$(call HANDOFF_LEVEL,str8,mrtf_top,$(HANDOFF_STR8_TOP),$(HANDOFF_STR8_TOP_GDS),$(HANDOFF_STR8_KIT),$(HANDOFF_STR8_SDC_DIR))
 
 # the constraints check on bad inputs, written from the partition's hand-off before the ECO
 handoff-selftest:

@@ -61,6 +61,14 @@ step grade_design bash -c 'signoff run signoff/mrtf_lane_1200.toml --only lock,d
 step grade_lane make GRADE=1200 lane-place lane-checks lane-equiv
 step grade_top make GRADE=1200 top-place check-floorplan
 
+# the grade's constraints and taps on its placed layouts, by the sign-off command
+step grade_early_lane signoff run signoff/mrtf_lane_1200.toml --early build/g1200/flow/mrtf_lane/5_place/5_place.def
+step grade_early_top signoff run signoff/mrtf_top_1200.toml --early build/g1200/flow-top/7_place.def
+
+# release 1.2: the patched sources, their model tests, and the bench and RTL checks of the sign-off command
+step str8_model make str8-src str8-model
+step str8_bench make str8-bench
+
 echo "ci failures:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -44,4 +44,13 @@ remove_cell $old_gate
 set type_n [add_net string8_raw_type_n]
 add_cell string8_raw_type_inv INVx1_ASAP7_75t_L $where [list A [lindex $type_net 0] Y $type_n]
 add_cell string8_raw_type_nand NAND2xp5_ASAP7_75t_L $where [list A [lindex $taken 0] B $type_n Y $type_bit0_d]
-puts "string8: low_type\[0\] takes ~taken | type, raw beats now carry code 15"
+
+# rename the register after its new reset value
+# Synthesis names a register by the value that its synchronous reset loads, and the proofs pair registers
+# by name, so the bit that now loads 1 takes the name that the patched RTL's synthesis gives it.
+set old_name [$type_bit0 getName]
+set new_name [string map {_SDFF_PP0_ _SDFF_PP1_} $old_name]
+if {$new_name eq $old_name || ![$type_bit0 rename $new_name]} {
+    error "string8: $old_name could not be renamed"
+}
+puts "string8: low_type\[0\] takes ~taken | type, raw beats now carry code 15, renamed to $new_name"
