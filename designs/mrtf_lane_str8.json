@@ -52,9 +52,9 @@
       "+test=stall +seed=2 +cases=build/str8/src/tests/cases/",
       "+test=loads +seed=3 +cases=build/str8/src/tests/cases/",
       "+test=pages +seed=4 +cases=build/str8/src/tests/cases/",
-      "+test=prune +seed=5 +cases=build/str8/src/tests/cases/",
+      "+test=prune,string_pages +seed=5 +cases=build/str8/src/tests/cases/",
       "+test=nulls +seed=6 +cases=build/str8/src/tests/cases/",
-      "+test=keys +seed=7 +cases=build/str8/src/tests/cases/",
+      "+test=keys,strings +seed=7 +cases=build/str8/src/tests/cases/",
       "+test=reset +seed=8 +cases=build/str8/src/tests/cases/",
       "+test=reset_sweep +seed=9 +cases=build/str8/src/tests/cases/",
       "+test=valid +seed=10 +cases=build/str8/src/tests/cases/",
