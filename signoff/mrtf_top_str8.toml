@@ -22,11 +22,13 @@ synth = "$synth"
 def = "$def"
 gds = "$gds"
 
-# The partitions' places are kept by the floorplan check.
+# The partitions' places are kept by the floorplan check. The one excepted sink is the raw-type register,
+# which stays in its place on its clock net and is only renamed after the reset value that it now loads.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the STRING8 change is an ECO on release 1.1's closed top, which keeps its footprint and clock tree"
+except = ["u_pstat.low_type[0]$_SDFF_PP0_", "u_pstat.low_type[0]$_SDFF_PP1_"]
+reason = "the STRING8 change is an ECO on release 1.1's closed top, which keeps its footprint and clock tree; u_pstat.low_type[0] now loads 1 on raw beats and takes the name that synthesis of the patched RTL gives it"
 
 # size of the ECO
 # The change is about 140 cells at the top, so a larger figure means that the edit or the repair went wider.
