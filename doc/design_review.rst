@@ -283,3 +283,75 @@ was needed for the grade, so its plan had no further review.
        configurations; an RTL change would go into ``defines`` of its own
        design descriptions. The grade kept release 1.0's RTL.
      - release 1.0's clean run on the release 1.1 commit (run 16)
+
+Review of the string key ECO plan
+---------------------------------
+
+The plan for the ``STRING8`` key type by ECO (release 1.2) was read against
+the requirements, with the whole plan, by one reader who had no part in it.
+Rows E1 to E5 are its findings. Bench runs of release 1.2 are named by their
+``+test`` plusarg in the patched bench, which takes several case folders in
+one run (``+test=keys,strings``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Parts of releases 1.0 and 1.1 read code 14 as ``RAW64``, and the
+       block has no readable version. A ``STRING8`` filter sent to such a
+       part hashes unreversed keys and compares raw bounds, so matching
+       rows are rejected and pages skipped with no error.
+     - high
+     - The integration notes give each code's meaning by release. Software
+       uses code 15 for ``RAW64`` on every part and code 14 only on a part
+       that identifies itself as release 1.2.
+     - code 15 as ``RAW64`` in ``strings`` and ``string_pages`` on the
+       patched RTL and in the sign-off command's gate-level runs of both ECO
+       netlists (run 17); release 1.1's bench, unchanged, in CI on the
+       unpatched RTL
+   * - E2
+     - A 20 to 30 ps multiplexer in series exceeds every recorded worst
+       slack (+13.2, +11.0, +7.9 ps), and the byte reversal's wires cross
+       the datapath, while the frozen clock tree and the move goal rule out
+       skew and re-placement.
+     - medium
+     - The ECO starts from release 1.1's SS slack at the changed registers.
+       It was 56.7 ps or more at every one of them, above the 40 ps bound, so
+       the selection follows the normalizer, and the repair restores the
+       level's worst slack on the ECO's own extraction.
+     - ``make str8-endpoints`` and the ECO stages' reports, before and after
+       (run 17)
+   * - E3
+     - The plan called ``STRING8`` summaries 8-byte prefixes without their
+       byte order. Sent already reversed and then normalized again, the
+       range ``ab`` to ``b`` would reject both keys.
+     - medium
+     - Not a fault of the design, whose top normalizes summaries as it
+       normalizes page bounds. The specification and the interface say that
+       summaries and page bounds are raw column values in port byte order.
+     - ``STRING8`` summaries loaded by configuration packets in ``strings``
+       and ``string_pages``
+   * - E4
+     - Proving the ECO netlist only against a synthesis of the patched RTL
+       is close to circular, since the change is derived from that RTL.
+     - medium
+     - Each ECO netlist is also proved against the patched RTL itself. The
+       edit is written by hand from register names, not copied from the
+       reference synthesis, which serves only as the second reference.
+     - the sign-off command's ``rtl`` and ``equiv`` checks, and
+       ``make str8-equiv`` (four proofs, with release 1.1's netlists proved
+       different as the self-test)
+   * - E5
+     - Keys that share their first eight bytes (``https://`` URLs,
+       fixed-prefix identifiers) normalize to one value, so the Bloom probe,
+       the min-max check and page pruning pass everything.
+     - low
+     - No wrong result. The integration notes tell the planner to choose
+       ``STRING8`` only where the build side's prefixes are selective.
+     - shared 8-byte prefixes in ``strings``
