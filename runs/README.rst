@@ -191,3 +191,13 @@ named in its record.
      - 0 judged at every level
      - 3,516 (partition), 2,259 (top)
      - `release 1.0 on 1.1 <016-release-1.0-on-1.1.rst>`_
+   * - 17
+     - both
+     - release 1.2's make signoff-str8 from a clean checkout: the STRING8 ECO on release 1.1's final databases
+     - +14.4 (partition), +13.2 (top) (sign-off, SS)
+     - 0
+     - +9.1, +8.8 (FF)
+     - 0
+     - 0 judged at every level
+     - 3,540 (partition), 2,182 (top)
+     - `STRING8 by ECO <017-string8-eco.rst>`_

@@ -53,6 +53,24 @@ mrtf_lane_eco,setup_slack_ns,0.042343
 mrtf_lane_eco,synth_cells,19698
 mrtf_lane_eco,timed_endpoints,19842
 mrtf_lane_eco,wire_length_um,192427
+mrtf_lane_str8,bench_cycles,1925
+mrtf_lane_str8,bench_lane_rows_per_cycle,1
+mrtf_lane_str8,bench_load_group0_rows_per_cycle,0.797
+mrtf_lane_str8,bench_load_rows_per_cycle,0.984
+mrtf_lane_str8,bench_page_latency_cycles,4
+mrtf_lane_str8,bench_row_latency_cycles,8
+mrtf_lane_str8,cell_area_um2,3540.3
+mrtf_lane_str8,core_area_um2,11734.9
+mrtf_lane_str8,die_area_um2,11736.6
+mrtf_lane_str8,excepted_endpoints,0
+mrtf_lane_str8,exceptions,2
+mrtf_lane_str8,hold_slack_ns,0.009148
+mrtf_lane_str8,period_ns,0.8333
+mrtf_lane_str8,power_mw,33.2046
+mrtf_lane_str8,setup_slack_ns,0.014431
+mrtf_lane_str8,synth_cells,19977
+mrtf_lane_str8,timed_endpoints,19842
+mrtf_lane_str8,wire_length_um,195124
 mrtf_top,bench_cycles,1925
 mrtf_top,bench_lane_rows_per_cycle,1
 mrtf_top,bench_load_group0_rows_per_cycle,0.797
@@ -110,3 +128,22 @@ mrtf_top_eco,setup_slack_ns,0.055449
 mrtf_top_eco,synth_cells,5503
 mrtf_top_eco,timed_endpoints,14860
 mrtf_top_eco,wire_length_um,365800
+mrtf_top_str8,bench_cycles,1925
+mrtf_top_str8,bench_lane_rows_per_cycle,1
+mrtf_top_str8,bench_load_group0_rows_per_cycle,0.797
+mrtf_top_str8,bench_load_rows_per_cycle,0.984
+mrtf_top_str8,bench_page_latency_cycles,4
+mrtf_top_str8,bench_row_latency_cycles,8
+mrtf_top_str8,cell_area_um2,2181.62
+mrtf_top_str8,core_area_um2,144189
+mrtf_top_str8,die_area_um2,144342
+mrtf_top_str8,excepted_endpoints,4
+mrtf_top_str8,exceptions,8
+mrtf_top_str8,hold_slack_ns,0.008814
+mrtf_top_str8,max_delays_ns,0.5
+mrtf_top_str8,period_ns,0.8333
+mrtf_top_str8,power_mw,272.75
+mrtf_top_str8,setup_slack_ns,0.013152
+mrtf_top_str8,synth_cells,5960
+mrtf_top_str8,timed_endpoints,14860
+mrtf_top_str8,wire_length_um,376800

@@ -6,32 +6,81 @@ cycle, builds a composite key of up to four columns, and passes or rejects the
 row by a blocked Bloom filter and a min-max range check. The top also prunes
 whole pages from their statistics before they are decoded. It is built in
 ASAP7 as one partition, `mrtf_lane` with eight 256x64 SRAMs, placed eight
-times under the top `mrtf_top`, in two speed grades with the same RTL,
-footprint and pins:
+times under the top `mrtf_top`, in three releases with the same footprint
+and pins:
 
-- the 1.2 GHz grade (833.3 ps, for LPDDR5X-9600), built on the updated kit
-  from synthesis on;
-- release 1.0's 1.066 GHz grade (937.5 ps, for LPDDR5X-8533), built on the
+- release 1.2, the 1.2 GHz grade with the `STRING8` key type (code 14), made
+  by an ECO on release 1.1's routed layouts;
+- release 1.1, the 1.2 GHz grade (833.3 ps, for LPDDR5X-9600), built on the
+  updated kit from synthesis on;
+- release 1.0, the 1.066 GHz grade (937.5 ps, for LPDDR5X-8533), built on the
   installed kit and moved to the updated kit by an ECO.
 
-**Release 1.1** is commit `e753f2f`, and its layouts are those of commit
-`79e138e`. One `make signoff-1200` from a clean checkout gave `SIGNOFF PASS`
-for `mrtf_lane_1200` and `mrtf_top_1200`, with every own check passing (run
-15), and `make release-1200` passed the release bars on both. Release 1.0's
-own target, `make signoff-1066`, run from a clean checkout of commit
-`e753f2f`, still gave `SIGNOFF PASS` for its four configurations with every own
-check passing and the figures of run 12 (run 16). Nothing stands in the
-pending list.
+**Release 1.2** is the commit that records run 17, and its figures are those of that run,
+one `make signoff-str8` from a clean checkout of commit `a9cb8bd`: `SIGNOFF
+PASS` for `mrtf_lane_str8` and `mrtf_top_str8`, every own check passing, the
+ECO's goals met, and `make release-str8` passing the release bars on both.
+Release 1.1's and release 1.0's targets have not yet been run on the release
+1.2 commit (see Status). **Release 1.1** is commit `e753f2f` (run 15), and release 1.0 is commit `1b473e7` (runs 11 and 12). Nothing stands in
+the pending list.
 
-![Routed top of the 1.2 GHz grade: eight partitions in two staggered rows, the back row's lane wires on M7 over the front row](doc/images/mrtf_top_1200.png)
+![Release 1.2's change at the top: only the ECO's cells, marked by boxes, in the top logic's region at the south-east corner](doc/images/mrtf_top_str8.png)
 
-*The routed top of the 1.2 GHz grade, commit `79e138e`, drawn by `make
-GRADE=1200 top-route-picture`: lanes 0, 2, 4 and 6 in the front row, 1, 3, 5
-and 7 in the back row, the top logic in the front row's east region, the pin
-strip along the south edge. Release 1.0's is
-[doc/images/mrtf_top.png](doc/images/mrtf_top.png).*
+*Release 1.2's ECO at the top, commit `a9cb8bd`, drawn by `make
+str8-pictures` with only the new cells (3 um boxes) and the registers that
+they feed: all of them lie in the top logic's region beside the front row's
+east end. The partition's is
+[doc/images/mrtf_lane_str8.png](doc/images/mrtf_lane_str8.png), and the
+routed top of release 1.1 is
+[doc/images/mrtf_top_1200.png](doc/images/mrtf_top_1200.png).*
 
-## Targets and results of the 1.2 GHz grade
+## Targets and results of release 1.2
+
+Release 1.2 adds key type code 14, `STRING8`: the first eight bytes of a
+string, normalized by reversing their bytes so that unsigned order is
+byte-wise lexicographic order (see the specification's key types). Release
+1.1's RTL, bench and scripts stay as they are; the RTL, model, case
+generator and bench changes are patches in [eco/str8](eco/str8) that make
+applies to a copy in `build/str8/src`, and the change is three scripted ECO
+stages on release 1.1's final databases ([flow/str8](flow/str8)). The
+release 1.2 figures come from run 17 in [runs/](runs/), the release 1.1
+figures from run 15. Slack is at SS (setup) and FF (hold) with 5% on-chip
+variation, in both modes.
+
+| Target | Limit | Partition, 1.1 | Partition, 1.2 | Top, 1.1 | Top, 1.2 |
+|---|---|---|---|---|---|
+| Clock period | 0.834 ns | 833.3 ps | 833.3 ps | 833.3 ps | 833.3 ps |
+| Setup slack, both modes | 0 | +13.2 ps | +14.4 ps | +11.0 ps | +13.2 ps |
+| Hold slack, both modes | 0 | +9.6 ps | +9.1 ps | +8.9 ps | +8.8 ps |
+| Flat timing, func SS setup / FF hold | 0 | | | +7.9 / +8.9 ps | +7.2 / +8.8 ps |
+| Setup at the changed registers (sign-off's extraction) | plan: fold below 40 ps | 56.7 ps | 25.0 ps | 104.4 ps and more | 24.2 ps and more |
+| Static IR drop, worst rail | 1.0% / 2.0% | 0.64% | 0.64% | 1.72% | 1.72% |
+| SRAM power in the drop analysis | at least 2.25 mW | 3.37 mW each | 3.37 mW each | | |
+| Router markers, DRC markers judged | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| LVS, routing, grid, placement, macros | pass | pass | pass | pass | pass |
+| Crossings, structure, gate-level bench | pass | pass | pass | pass | pass |
+| Equivalence with the patched RTL (`rtl`, `equiv`, `make str8-equiv`) | pass | | pass | | pass |
+| Ports, pins, pin order, outline, clock tree against release 1.1 | unchanged | | unchanged | | unchanged, one sink renamed |
+| ECO cells added, removed, moved | at most 1,500, 500, 1,000 | | 272, 0, 4 | | 233, 2, 11 |
+| Clock slew at TT, skew | 60 ps slew | 28.2 ps, 25.0 ps | 28.2 ps, 25.0 ps | 30.4 ps, 16.8 ps | 30.5 ps, 17.3 ps |
+| Outline (die area goal) | 11,737 / 144,500 um2 | 11,737 um2 | 11,737 um2 | 144,342 um2 | 144,342 um2 |
+| Utilization | 52% placed | 52.4% placed, 58.4% routed | 59.0% routed (no new placement) | | |
+| Channels between partitions | at most 12 um | | | 11.984 um, 11.904 um | unchanged |
+| SLVT share (taps left out) | at most 35% | 19.9% placed, 13.4% routed | 13.4% | 20.9% placed | 21.4% |
+| Banned instances (xp33, SLVT flops) | 0 | 0 | 0 | 0 | 0 |
+| Rows per cycle, slowest lane | at least 0.99 | | | 1.000 | 1.000 |
+| Row latency, page decision latency | at most 14, 6 cycles | | | 8, 4 | 8, 4 |
+| Mutants caught, all and control; coverage | 85%, 70%; lines and branches | 30/30, 20/20; 100% | 30/30, 20/20; 100% | 29/30, 20/20; 100% | 29/30, 20/20; 100% |
+| Faults of the change caught (`scripts/str8_mutants.sh`) | every one | | 9 of 9 | | |
+| Scan shift through every chain, four-state reset check | pass | | | 68 chains, 19 outputs | 68 chains, 19 outputs |
+| Power at the workload | | 33.1 mW | 33.2 mW | 272.0 mW | 272.8 mW |
+
+The top's surviving mutant is the equivalent one of release 1.1. Utilization
+and SLVT of the release 1.1 columns at placement come from run 15; the routed
+partition's 58.4% and 13.4% are the floorplan check's reading of release
+1.1's final layout in run 17.
+
+## Targets and results of release 1.1, the 1.2 GHz grade
 
 Every figure comes from run 15 in [runs/](runs/), the whole sign-off run of
 each configuration on the updated kit and the project's own checks on the
@@ -99,6 +148,15 @@ on-chip variation, in both modes.
 
 Closed:
 
+- Release 1.2, the `STRING8` key type by ECO: the specification, interface,
+  integration notes (type codes by release, choosing `STRING8`) and design
+  review (E1 to E5); the RTL, model, case and bench patches with two new
+  runs; the ECO of both levels within its goals; `SIGNOFF PASS` for
+  `mrtf_lane_str8` and `mrtf_top_str8` with every own check passing,
+  including four equivalence proofs against the patched RTL, and the release
+  bars (run 17). CI applies the patches and runs the model tests and the
+  bench checks of both release 1.2 configurations, and the 1.2 GHz grade's
+  early runs.
 - Specification, interface and design review (cases R1 to R10, S1 to S4,
   C1 to C8 for the changed floorplan and clock plan, and G1 to G5 for the
   1.2 GHz grade), the reference model, and a self-checking testbench of
@@ -132,6 +190,21 @@ Closed:
 
 Open, and what the figures rest on:
 
+- Release 1.1's and release 1.0's targets (`make signoff-1200`,
+  `make signoff-1066`) have not been run on the release 1.2 commit. Release
+  1.2 changes none of their inputs: its RTL and bench changes are patches
+  applied to a copy, and run 17 rebuilt release 1.1's databases byte for
+  byte. Each is to be run from a clean checkout of the release 1.2 commit, in
+  a session of its own.
+- The sign-off command's mutant draw put no mutant on the changed lines;
+  the nine faults of `scripts/str8_mutants.sh` stand in for them.
+- After the ECO, 63 of the partition's 256 key registers and 15 of the
+  top's 64 broadcast registers have under 40 ps of setup slack (worst 25.0
+  and 24.2 ps, against 56.7 and 104.4 ps in release 1.1). Each level's worst
+  path lies elsewhere (run 17).
+- The top's equivalence proof runs with its control rule off (two clocks),
+  so glitches and crossings at the top are left to the sign-off command's
+  crossings check.
 - The top's one surviving mutant is equivalent; the argument stands in
   [tb/README.rst](tb/README.rst), and the top catches 29 of 30.
 - Every SRAM timing figure rests on the macro's typical-only view, derated
@@ -176,11 +249,14 @@ folder `build/` may be a link to a cache folder.
 | `make kit`, `make kit-test` | the updated kit in `build/kit`, and its check against the installed kit |
 | `make lane-eco`, `make top-eco` | the kit update ECO on each level's routed database |
 | `make lane-eco-signoff`, `make top-eco-signoff` | the whole sign-off run of each level after the ECO |
-| `make handoff` | the hand-off views of both levels: release 1.0 before and after the ECO, and the 1.2 GHz grade, in `build/handoff` |
+| `make handoff` | the hand-off views of both levels: release 1.0 before and after the ECO, the 1.2 GHz grade and release 1.2, in `build/handoff` |
 | `make signoff-1066` | release 1.0: both levels to GDS before and after the ECO, the four sign-off runs and every own check |
 | `make signoff-1200` | the 1.2 GHz grade: release 1.0's start databases, both levels to GDS on the updated kit, the two sign-off runs and every own check |
-| `make signoff` | both of the above, one after the other (`SIGNOFF_FLAGS=--record` records their figures) |
-| `make release-1066`, `make release-1200`, `make release` | the release bars of each grade, or both, once their figures are recorded |
+| `make signoff-str8` | release 1.2: release 1.1's databases, the ECO of both levels, its proofs, the two sign-off runs and every own check |
+| `make signoff` | all three of the above, one after the other (`SIGNOFF_FLAGS=--record` records their figures) |
+| `make release-1066`, `make release-1200`, `make release-str8`, `make release` | the release bars of each release, or all, once their figures are recorded |
+| `make str8-src`, `make str8-model`, `make str8-bench` | release 1.2's patched copy with its cases, its model tests, and its bench checks |
+| `make str8-eco`, `make str8-equiv`, `make str8-endpoints`, `make str8-pictures` | release 1.2's ECO to GDS, its proofs, the slack at the changed registers, and its pictures |
 | `make GRADE=1200 TARGET` | any build or check target above on the 1.2 GHz grade, in `build/g1200` |
 
 Each layout stage saves a database and is skipped when the content of its
@@ -194,7 +270,8 @@ inputs has not changed.
 | `rtl/`, `sim/` | RTL of both levels; the project's model of the SRAM |
 | `model/`, `tests/cases/`, `tb/` | reference model, generated cases, testbench |
 | `constraints/` | SDC by level and mode; `constraints/1200/` for the 1.2 GHz grade |
-| `flow/` | layout, ECO and hand-off scripts of both levels |
+| `flow/` | layout, ECO and hand-off scripts of both levels; `flow/str8/` for release 1.2's ECO |
+| `eco/` | release 1.2's patches to the RTL, model, case generator and bench |
 | `tools/` | tool commands, synthesis scripts and tool notes |
 | `signoff/`, `designs/` | sign-off configurations, limits and design descriptions |
 | `scripts/`, `mk/` | the project's own checks, the kit update and build helpers |
