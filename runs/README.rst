@@ -201,3 +201,13 @@ named in its record.
      - 0 judged at every level
      - 3,540 (partition), 2,182 (top)
      - `STRING8 by ECO <017-string8-eco.rst>`_
+   * - 18
+     - both
+     - release 1.1's make signoff-1200 from a clean checkout of the release 1.2 commit
+     - +13.2 (partition), +11.0 (top) (sign-off, SS)
+     - 0
+     - +9.6, +8.9 (FF)
+     - 0
+     - 0 judged at every level
+     - as run 15
+     - `release 1.1 on 1.2 <018-release-1.1-on-1.2.rst>`_

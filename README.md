@@ -16,13 +16,16 @@ and pins:
 - release 1.0, the 1.066 GHz grade (937.5 ps, for LPDDR5X-8533), built on the
   installed kit and moved to the updated kit by an ECO.
 
-**Release 1.2** is the commit that records run 17, and its figures are those of that run,
+**Release 1.2** is commit `ebfb57e`, and its figures are those of run 17,
 one `make signoff-str8` from a clean checkout of commit `a9cb8bd`: `SIGNOFF
 PASS` for `mrtf_lane_str8` and `mrtf_top_str8`, every own check passing, the
 ECO's goals met, and `make release-str8` passing the release bars on both.
-Release 1.1's and release 1.0's targets have not yet been run on the release
-1.2 commit (see Status). **Release 1.1** is commit `e753f2f` (run 15), and release 1.0 is commit `1b473e7` (runs 11 and 12). Nothing stands in
-the pending list.
+Release 1.1's own target, `make signoff-1200`, run from a clean checkout of
+commit `ebfb57e`, still gave `SIGNOFF PASS` for both of its configurations
+with its recorded figures and every own check passing (run 18). Release
+1.0's target has not yet been run on the release 1.2 commit (see Status).
+**Release 1.1** is commit `e753f2f` (run 15), and release 1.0 is commit
+`1b473e7` (runs 11 and 12). Nothing stands in the pending list.
 
 ![Release 1.2's change at the top: only the ECO's cells, marked by boxes, in the top logic's region at the south-east corner](doc/images/mrtf_top_str8.png)
 
@@ -154,7 +157,8 @@ Closed:
   runs; the ECO of both levels within its goals; `SIGNOFF PASS` for
   `mrtf_lane_str8` and `mrtf_top_str8` with every own check passing,
   including four equivalence proofs against the patched RTL, and the release
-  bars (run 17). CI applies the patches and runs the model tests and the
+  bars (run 17). Release 1.1's `make signoff-1200` passes on the release
+  1.2 commit with its recorded figures (run 18). CI applies the patches and runs the model tests and the
   bench checks of both release 1.2 configurations, and the 1.2 GHz grade's
   early runs.
 - Specification, interface and design review (cases R1 to R10, S1 to S4,
@@ -190,12 +194,11 @@ Closed:
 
 Open, and what the figures rest on:
 
-- Release 1.1's and release 1.0's targets (`make signoff-1200`,
-  `make signoff-1066`) have not been run on the release 1.2 commit. Release
-  1.2 changes none of their inputs: its RTL and bench changes are patches
-  applied to a copy, and run 17 rebuilt release 1.1's databases byte for
-  byte. Each is to be run from a clean checkout of the release 1.2 commit, in
-  a session of its own.
+- Release 1.0's target (`make signoff-1066`) has not been run on the
+  release 1.2 commit; it takes about 90 minutes and is left to a session of
+  its own. Release 1.2 changes none of its inputs, since its RTL and bench
+  changes are patches applied to a copy, and release 1.1's target passed on
+  that commit with its recorded figures (run 18).
 - The sign-off command's mutant draw put no mutant on the changed lines;
   the nine faults of `scripts/str8_mutants.sh` stand in for them.
 - After the ECO, 63 of the partition's 256 key registers and 15 of the
