@@ -1,4 +1,4 @@
-# Hand-off views of both levels: release 1.0 before and after the kit update ECO, release 1.1 and release 1.2
+# Hand-off views of both levels: release 1.0 before and after the kit update ECO, and releases 1.1 to 1.3
 # Included at the end of the Makefile, after tools/tools.mk, tools/top.mk and mk/eco.mk.
 
 include tools/handoff.mk
@@ -36,6 +36,14 @@ HANDOFF_STR8_LANE_GDS ?= build/str8/eco/mrtf_lane/mrtf_lane.gds
 HANDOFF_STR8_TOP      ?= build/str8/eco/mrtf_top/mrtf_top
 HANDOFF_STR8_TOP_GDS  ?= build/str8/eco/mrtf_top/mrtf_top.gds
 
+# release 1.3: the spare stage's databases and merged GDS, the updated kit and the grade's constraints
+HANDOFF_SPARE_KIT      ?= build/kit
+HANDOFF_SPARE_SDC_DIR  ?= constraints/1200
+HANDOFF_SPARE_LANE     ?= build/spare/mrtf_lane/mrtf_lane
+HANDOFF_SPARE_LANE_GDS ?= build/spare/mrtf_lane/mrtf_lane.gds
+HANDOFF_SPARE_TOP      ?= build/spare/mrtf_top/mrtf_top
+HANDOFF_SPARE_TOP_GDS  ?= build/spare/mrtf_top/mrtf_top.gds
+
 # $(call HANDOFF_LEVEL,PHASE,DESIGN,DATABASE WITHOUT .odb,GDS,KIT[,CONSTRAINT FOLDER])
 # The top is timed with the partition views of the same phase.
 HANDOFF_LEVEL = HANDOFF_DB=$(3).odb HANDOFF_DEF=$(3).def HANDOFF_GDS=$(4) HANDOFF_KIT=$(5) \
@@ -44,9 +52,10 @@ HANDOFF_LEVEL = HANDOFF_DB=$(3).odb HANDOFF_DEF=$(3).def HANDOFF_GDS=$(4) HANDOF
                 $(HANDOFF_TOOLS) scripts/handoff.sh $(2)
 
 .PHONY: handoff handoff-pre handoff-post handoff-pre-lane handoff-pre-top handoff-post-lane handoff-post-top \
-	handoff-1200 handoff-1200-lane handoff-1200-top handoff-str8 handoff-str8-lane handoff-str8-top handoff-selftest
+	handoff-1200 handoff-1200-lane handoff-1200-top handoff-str8 handoff-str8-lane handoff-str8-top \
+	handoff-spare handoff-spare-lane handoff-spare-top handoff-selftest
 
-handoff: handoff-pre handoff-post handoff-1200 handoff-str8
+handoff: handoff-pre handoff-post handoff-1200 handoff-str8 handoff-spare
 
 handoff-pre: handoff-pre-top
 
@@ -82,6 +91,17 @@ handoff-str8-lane: str8-lane-gds
 
 handoff-str8-top: handoff-str8-lane str8-top-gds
 	$(call HANDOFF_LEVEL,str8,mrtf_top,$(HANDOFF_STR8_TOP),$(HANDOFF_STR8_TOP_GDS),$(HANDOFF_STR8_KIT),$(HANDOFF_STR8_SDC_DIR))
+
+# release 1.3 also hands over the spare table of each level, which the spare check writes
+handoff-spare: handoff-spare-top
+
+handoff-spare-lane: spare-lane-gds spare-check
+	$(call HANDOFF_LEVEL,spare,mrtf_lane,$(HANDOFF_SPARE_LANE),$(HANDOFF_SPARE_LANE_GDS),$(HANDOFF_SPARE_KIT),$(HANDOFF_SPARE_SDC_DIR))
+	cp $(HANDOFF_SPARE_LANE)_spares.tsv $(HANDOFF_OUT)/spare/mrtf_lane/mrtf_lane_spares.tsv
+
+handoff-spare-top: handoff-spare-lane spare-top-gds
+	$(call HANDOFF_LEVEL,spare,mrtf_top,$(HANDOFF_SPARE_TOP),$(HANDOFF_SPARE_TOP_GDS),$(HANDOFF_SPARE_KIT),$(HANDOFF_SPARE_SDC_DIR))
+	cp $(HANDOFF_SPARE_TOP)_spares.tsv $(HANDOFF_OUT)/spare/mrtf_top/mrtf_top_spares.tsv
 
 # the constraints check on bad inputs, written from the partition's hand-off before the ECO
 handoff-selftest:

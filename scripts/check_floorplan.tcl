@@ -337,6 +337,16 @@ proc check_chains {bits ports} {
     set plain {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        # Spare flops (release 1.3) stay out of the chains, with every input on their island's low tie net.
+        if {[regexp {^spare_([0-9]+)_dff[0-9]+$} [$inst getName] -> island]} {
+            foreach pin {CLK D SE SI} {
+                set net [[$inst findITerm $pin] getNet]
+                if {$net eq "NULL" || [$net getName] ne "spare_${island}_lo"} {
+                    error "spare flop [$inst getName] has $pin off its tie net spare_${island}_lo"
+                }
+            }
+            continue
+        }
         if {[is_scan_flop $master]} {
             incr total
         } elseif {[regexp {^(ASYNC_)?DFF|^DHL|^DLL} [$master getName]]} {

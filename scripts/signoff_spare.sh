@@ -63,7 +63,7 @@ step lane_signoff make spare-lane-signoff SIGNOFF_FLAGS="$flags"
 # own checks on the spare layouts, beside the top's whole run
 {
     step floorplan env FLOORPLAN_CHECK_DIR=$own/floorplan FLOORPLAN_LANE_LEF=$top/views/mrtf_lane.lef \
-        scripts/check_floorplan.sh eco $lane/mrtf_lane.def $lane_start/8_final/8_final.def $top/mrtf_top.def
+        scripts/check_floorplan.sh eco $lane/mrtf_lane.def build/str8/eco/mrtf_lane/mrtf_lane.def $top/mrtf_top.def
     step floorplan_selftest env FLOORPLAN_CHECK_DIR=$own/floorplan \
         scripts/check_floorplan.sh selftest $lane_start/5_place/5_place.def
     step scan_shift make scan-shift OWN_BUILD=$own SCAN_LANE_NETLIST=$lane/mrtf_lane.v SCAN_TOP_DB=$top/mrtf_top.odb

@@ -11,6 +11,8 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBhHdDoO][0-9a-fA-F
 OUTPUT_DECL = re.compile(r"^module (\w+) \(([^)]*)\);\s*\n\s*output ([^;]+);", re.MULTILINE)
 
 FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_")
+# Spare flops (release 1.3) stay out of the chains, with every input on their island's low tie net.
+SPARE_FLOP = re.compile(r"^spare_(\d+)_dff\d+$")
 BUFFER = re.compile(r"(BUFx\w+|HB\dxp\d+)_ASAP7_75t_")
 INVERTER = re.compile(r"INVx\w+_ASAP7_75t_")
 
@@ -177,8 +179,8 @@ class Design:
 
     def flop_count(self, module):
         count = 0
-        for cell, _, _ in module.instances:
-            if FLOP.match(cell):
+        for cell, name, _ in module.instances:
+            if FLOP.match(cell) and not SPARE_FLOP.match(name):
                 count += 1
             elif cell in self.modules:
                 count += self.flop_count(self.modules[cell])
@@ -293,6 +295,18 @@ def main():
         state = "inverting" if entry["inverting"] else "not inverting"
         note = f", BROKEN: {fault}" if fault else ""
         print(f"trace: chain {index}: {len(flops)} flops, {state}{note}")
+
+    # check the spare flops: tied and on no chain
+    spares = [(name, pins) for cell, name, pins in top.instances if FLOP.match(cell) and SPARE_FLOP.match(name)]
+    for name, pins in spares:
+        tie = f"spare_{SPARE_FLOP.match(name).group(1)}_lo"
+        untied = [pin for pin in ("CLK", "D", "SE", "SI") if pins.get(pin) != [tie]]
+        if untied:
+            failures.append(f"spare flop {name} has {', '.join(untied)} off its tie net {tie}")
+        if name in covered:
+            failures.append(f"spare flop {name} is on a chain")
+    if spares:
+        print(f"trace: {len(spares)} spare flops, tied and out of the chains")
 
     # compare with the flops of the netlist
     total = design.flop_count(top)

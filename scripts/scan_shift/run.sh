@@ -121,6 +121,27 @@ selftest() {
         echo "self-test: FAILED, the check passes the broken netlist"
         failed=$((failed + 1))
     fi
+
+    # untie one spare flop's scan enable, where the netlist has spares, and expect the trace to fail
+    if grep -q 'spare_[0-9]*_dff' "$LANE_NETLIST"; then
+        local untied=$folder/mrtf_lane_untied.v
+        python3 - "$LANE_NETLIST" "$untied" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+flop = re.search(r"SDFHx1_ASAP7_75t_L (spare_(\d+)_dff\d+) \((.*?)\);", text, re.S)
+pins = flop.group(3).replace(f".SE(spare_{flop.group(2)}_lo)", ".SE(scan_en)", 1)
+open(sys.argv[2], "w").write(text[:flop.start(3)] + pins + text[flop.end(3):])
+print(f"self-test: {flop.group(1)}/SE moved to scan_en")
+PY
+        if trace lane "$folder/untied" "$untied" > "$folder/untied.txt"; then
+            echo "self-test: FAILED, the trace passes an untied spare flop"
+            failed=$((failed + 1))
+        else
+            grep 'FAILED' "$folder/untied.txt"
+            echo "self-test: the trace fails an untied spare flop, passed"
+            passed=$((passed + 1))
+        fi
+    fi
     echo "$passed passed, $failed failed"
     [ "$failed" -eq 0 ]
 }
