@@ -13,7 +13,7 @@ SPARE_TOP_FROM  := $(STR8_TOP_DIR)/mrtf_top.odb
 
 .PHONY: spare-base spare-lane spare-lane-gds spare-lane-views spare-top-views spare-top spare-top-gds spare \
 	spare-check spare-check-selftest spare-lane-signoff spare-top-signoff signoff-spare release-spare \
-	spare-pictures spare-paths spare-before-lane spare-before-top
+	spare-pictures spare-paths spare-before-lane spare-before-top spare-splice-test
 
 # release 1.2's layouts, views and reference netlists
 spare-base: str8-eco str8-lane-views str8-ref
@@ -75,6 +75,10 @@ spare-top-gds: spare-top spare-lane-gds
 		-rd platform_dir=$(INSTALLED_PLATFORM) -r flow/top/gds.py > $(SPARE_TOP_DIR)/gds.log 2>&1"
 
 spare: spare-lane-gds spare-top-gds
+
+# the splice on DEF cases of its own, one good and three it must refuse
+spare-splice-test:
+	scripts/test_splice.sh
 
 # the project's spare check on both final databases, and on two bad copies of the partition's
 SPARE_CHECK = SPARE_CHECK_LEVEL=$(1) SPARE_CHECK_DB=$(2)/$(3).odb SPARE_CHECK_TABLE=$(2)/$(3)_spares.tsv \

@@ -69,7 +69,8 @@ step grade_early_top signoff run signoff/mrtf_top_1200.toml --early build/g1200/
 step str8_model make str8-src str8-model
 step str8_bench make str8-bench
 
-# release 1.3: the spare configurations' lock and design parts
+# release 1.3: the splice cases, and the spare configurations' lock and design parts
+step spare_splice make spare-splice-test
 step spare_design bash -c 'signoff run signoff/mrtf_lane_spare.toml --only lock,design --out build/ci/signoff_lane_spare \
     && signoff run signoff/mrtf_top_spare.toml --only lock,design --out build/ci/signoff_top_spare'
 

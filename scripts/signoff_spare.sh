@@ -51,6 +51,7 @@ step banned_selftest make banned-count-selftest
 } &
 
 # the spare stage on both levels, the spare check and the equivalence of the spare netlists
+step splice_test make spare-splice-test
 step spare make spare
 step spare_check make spare-check
 step spare_check_selftest make spare-check-selftest
