@@ -255,15 +255,20 @@ def main():
     nearest = np.full(n_reg, np.inf)
     blocked = np.zeros(len(cand), dtype=bool)
 
-    def accept(placed, box):
+    def accept(placed, box, k):
         cx, cy = centre(placed)
         for p in placed:
             free.take(p["y"], p["x"], p["x"] + p["width"])
-        islands.append({"cells": placed, "x": cx, "y": cy, "box": box})
+        islands.append({"cells": placed, "x": cx, "y": cy, "box": box, "box_x": cand[k, 0], "box_y": cand[k, 1]})
         d = np.abs(reg_xy - np.array([cx, cy])).sum(axis=1)
         np.minimum(nearest, d, out=nearest)
-        # no other box may overlap this one
-        blocked[(np.abs(cand[:, 0] - cx) < box) & (np.abs(cand[:, 1] - cy) < box)] = True
+        # no box of the smallest size may overlap this one
+        reach_x = (box + BOXES[0]) / 2
+        blocked[(np.abs(cand[:, 0] - cand[k, 0]) < reach_x) & (np.abs(cand[:, 1] - cand[k, 1]) < reach_x)] = True
+
+    def overlaps(k, box):
+        return any(abs(cand[k, 0] - i["box_x"]) < (box + i["box"]) / 2 and
+                   abs(cand[k, 1] - i["box_y"]) < (box + i["box"]) / 2 for i in islands)
 
     def choose(scores, boxes):
         """Best-scoring island: candidates within 80% of the best score first, each at the smallest box."""
@@ -273,11 +278,13 @@ def main():
             group = [k for k in order_c if scores[k] >= 0.8 * top]
             for box in boxes:
                 for k in group:
+                    if overlaps(k, box):
+                        continue
                     placed = pack(cand[k, 0], cand[k, 1], box)
                     if placed is not None:
-                        return placed, box
+                        return placed, box, k
             order_c = order_c[len(group):]
-        return None, None
+        return None, None, None
 
     # weight each register by how few candidates can serve it, so that the hardest are served first
     reach = dist <= PLAN_RADIUS
@@ -300,7 +307,7 @@ def main():
         uncovered = nearest > RADIUS - 0.1
         if not uncovered.any():
             break
-        placed, box = choose((reach & uncovered[None, :]).astype(float) @ weight, BOXES)
+        placed, box, k = choose((reach & uncovered[None, :]).astype(float) @ weight, BOXES)
         if placed is None:
             left = int(uncovered.sum())
             print("\n".join(report))
@@ -308,18 +315,18 @@ def main():
                 print(f"plan: uncovered {registers[k]['name']} at {reg_xy[k, 0]:.2f} {reg_xy[k, 1]:.2f} um")
             sys.exit(f"plan: {left} registers cannot get an island within {RADIUS} um with a box of up to {BOXES[-1]} um")
         boxes_used.add(box)
-        accept(placed, box)
+        accept(placed, box, k)
     cover_count = len(islands)
 
     # then, up to the level's count, shorten the distances the most
     target = max(cover_count, round(SHARE * args.own / len(mix)))
     while len(islands) < target:
         gain = np.clip(np.minimum(nearest, RADIUS)[None, :] - dist, 0, None).sum(axis=1)
-        placed, box = choose(gain, BOXES[:1])
+        placed, box, k = choose(gain, BOXES[:1])
         if placed is None:
             break
         boxes_used.add(box)
-        accept(placed, box)
+        accept(placed, box, k)
 
     # name the islands from south-west to north-east
     islands.sort(key=lambda i: (round(i["y"]), i["x"]))
@@ -337,13 +344,14 @@ def main():
                 pins = p["pins"].split()
                 out.write(f"{tag}\t{name}\t{p['cell']}\t{p['x']}\t{p['y']}\t{p['orient']}\t{' '.join(pins)}\n")
     with open(folder / "islands.tsv", "w") as out:
-        out.write("island\tx_um\ty_um\tbox_um\tspan_x_um\tspan_y_um\tregisters_nearest\n")
+        out.write("island\tx_um\ty_um\tbox_um\tbox_x_um\tbox_y_um\tspan_x_um\tspan_y_um\tregisters_nearest\n")
         for k, island in enumerate(islands):
             cx0 = min(p["x"] for p in island["cells"]) / dbu
             cx1 = max(p["x"] + p["width"] for p in island["cells"]) / dbu
             cy0 = min(p["y"] for p in island["cells"]) / dbu
             cy1 = max(p["y"] + row_h for p in island["cells"]) / dbu
-            out.write(f"{island['name']}\t{island['x']:.3f}\t{island['y']:.3f}\t{island['box']}\t{cx1 - cx0:.2f}\t{cy1 - cy0:.2f}\t{int((served == k).sum())}\n")
+            out.write(f"{island['name']}\t{island['x']:.3f}\t{island['y']:.3f}\t{island['box']}\t{island['box_x']:.3f}\t"
+                      f"{island['box_y']:.3f}\t{cx1 - cx0:.2f}\t{cy1 - cy0:.2f}\t{int((served == k).sum())}\n")
 
     report.append(f"islands: {len(islands)} ({cover_count} to cover every register, {target} from {SHARE:.1%} of "
                   f"{args.own} own instances at {len(mix)} cells an island), {len(islands) * len(mix)} spares")
