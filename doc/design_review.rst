@@ -355,3 +355,75 @@ one run (``+test=keys,strings``).
      - No wrong result. The integration notes tell the planner to choose
        ``STRING8`` only where the build side's prefixes are selective.
      - shared 8-byte prefixes in ``strings``
+
+Review of the spare cell plan
+-----------------------------
+
+The plan for spare cells by ECO (release 1.3) was read against the
+requirements, with the whole plan, by one reader who had no part in it. Rows
+SP1 to SP5 are its findings. The spare check is the project's own check of
+the spares on each level's final database (see the specification's section
+"Spare cells").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP1
+     - An island placed as one run of 127 sites (6.86 um, 50 of them for the
+       two ``SDFHx1``) finds no room beside the SRAM pin edges or in the
+       channels between SRAM columns. Many registers stand there, the free
+       gaps average about six sites at 60% routed density, and no cell may
+       move, so those registers get no island within 20 um.
+     - high
+     - An island's cells take free gaps of any length within a box of about
+       5 x 5 um, with 6 and 7 um boxes where no 5 um box fits, and islands
+       may stand in the channels outside the halo. The free runs of release
+       1.2's databases are measured before the islands are planned.
+     - the free-run measurement in run 19 and the spare check (20 um rule)
+   * - SP2
+     - Routing the tie nets moves neighbouring wires, clock trunks included,
+       even when they are marked fixed. A top island's tie net beside a
+       lane's clock trunk in the channel shifts that lane's arrival by a few
+       ps, against +7.2 ps flat setup and +8.8 ps flat hold, and the frozen
+       clock tree, which compares cells, places and sinks, does not see it.
+     - medium
+     - The tie nets are routed with every other net held as special wiring,
+       and only their wiring is spliced into the database. Tie wiring stays
+       on M1 to M3 inside each island. The ``[frozen]`` table keeps the
+       layers V3 and M4 to M9, and a goal allows at most two rerouted nets
+       an island.
+     - the ``[frozen]`` layers and ``nets_rerouted`` goal of both spare
+       configurations; setup and hold against release 1.2 in run 19
+   * - SP3
+     - Spares of the level's most used flavour could be RVT. The RVT
+       ``SDFHx1`` is 18 to 23 ps slower from clock to output at SS, more than
+       the partition's worst setup slack (+14.4 ps), and a metal-only fix
+       cannot change a threshold. SLVT spares would instead press the 35% cap.
+     - medium
+     - Every spare is LVT, the flavour of the flops and the clock tree.
+     - the spare check (LVT) and the SLVT share and banned count of run 19
+   * - SP4
+     - A fix that clocks a spare flop from the nearest leaf net may land
+       behind a clock gate that is enabled only on configuration writes, so a
+       bit meant to change every cycle changes only during loads.
+     - low
+     - The spare table gives each island's nearest ungated leaf net. The
+       integration notes tell a fix to clock its flop from the leaf net of
+       the registers that its logic joins.
+     - the spare table of the hand-off; a later fix's bench
+   * - SP5
+     - The plan's stage never connected the new cells' supply pins, so the
+       grid check would fail and the drop analysis would leave the spares
+       out. Removing all fill to make room re-creates thousands of fill
+       cells.
+     - low
+     - Fill is removed only under the spares, and ``global_connect`` runs
+       after the spares are created and again after the fill is put back.
+     - the sign-off command's grid and drop checks in run 19; the spare check
+       (supply pins)

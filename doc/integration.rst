@@ -499,6 +499,93 @@ the top's page-bound and broadcast registers, and the timing views of the
 partition change by the repair around them. Use release 1.2's partition
 views with release 1.2's top only.
 
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is release 1.2 with islands of spare cells added to both levels
+by an ECO on release 1.2's final databases, so that a later logic fix can be
+made in the metal and via layers alone. Nothing else changes. The function,
+footprint, pins, pin order, supply pins, clock tree and scan chains are
+release 1.2's, and so are the RTL, constraints and budgets. The spares drive
+and load no existing net. In run 19, setup and hold at either level were
+within 0.1 ps of release 1.2's, and flat setup was 0.6 ps higher because the
+budgets' reference register changed. The islands, their cells and their tie nets are described
+in the specification's section "Spare cells".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - Spare cells
+     - none
+     - 27 islands (405 spares) in the partition, 19 islands (285 spares) at
+       the top
+   * - Layouts
+     - ``build/str8/eco/LEVEL``
+     - ``build/spare/LEVEL``
+   * - Sign-off configurations
+     - ``mrtf_lane_str8``, ``mrtf_top_str8``
+     - ``mrtf_lane_spare``, ``mrtf_top_spare``
+   * - Hand-off views
+     - ``build/handoff/str8/``
+     - ``build/handoff/spare/``
+
+The top's layout is made with the partition's views of release 1.3. Use
+release 1.3's partition views with release 1.3's top only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make signoff-spare``
+     - makes the spares of both levels on release 1.2's final databases, runs
+       the spare check and signs off both levels
+   * - ``make release-spare``
+     - the release bars of both spare configurations, once release 1.3's
+       figures are recorded
+   * - ``make handoff``
+     - the hand-off views of every release, release 1.3's in
+       ``build/handoff/spare/LEVEL/``
+
+The spare table
+~~~~~~~~~~~~~~~
+
+Release 1.3's hand-off views of each level include the spare table,
+``build/handoff/spare/LEVEL/LEVEL_spares.tsv``. The spare check writes it from
+the level's final database. It has one line for each spare, with its
+instance name, cell, island, location (the lower-left corner in um) and the
+ungated leaf net of the clock tree nearest to its island. The nearest leaf is
+the one with a register clock pin closest to the island's centre.
+
+Using a spare in a fix
+~~~~~~~~~~~~~~~~~~~~~~
+
+Take the spares from an island near the logic that your fix changes. For each
+input that the fix uses, cut the branch of the island's tie net that reaches
+the input, and connect the input by metal and vias only. Connect the spare's
+output the same way. Every input that the fix leaves unused stays on its tie
+net.
+
+A spare flop's clock pin is on the tie net too. Clock the flop from the leaf
+net of the registers that its logic joins.
+The table's nearest ungated leaf is right only when those registers are
+ungated. A leaf that you choose by distance alone may be gated by another
+enable (the configuration registers, for example, are clocked only on
+configuration writes), and a flop on it then updates in the wrong cycles.
+Leave the flop's scan enable and scan input on the tie net. The flop stays out
+of the scan chains, so count it against scan coverage in the fix's record.
+
+What a metal-only fix must keep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix keeps every cell of release 1.3 in its place, fill included,
+and changes only metal and via shapes. Its sign-off configuration checks this
+with ``base_layers`` in its ``[frozen]`` table, against release 1.3's final
+database.
+
 Kit update
 ----------
 

@@ -815,6 +815,181 @@ top's own chains ``scan_in[8*LANES+3:8*LANES]``, so no chain crosses a level.
 No chain ends on a synchronizer's first stage. In ``shift`` every clock gate
 is open through its test enable.
 
+Spare cells
+-----------
+
+Release 1.3 adds spare cells to both levels of release 1.2, so that a later
+logic fix can be made in the metal and via layers alone. They are added by an
+ECO on release 1.2's final databases and stand in free sites only. No existing
+cell is moved, resized or removed, and the function, pins, outline, clock tree
+and scan chains are release 1.2's.
+
+Islands
+~~~~~~~
+
+Spares are placed in islands of 15 cells. Each island has its own tie cells,
+which drive its two tie nets, ``spare_<island>_hi`` and ``spare_<island>_lo``.
+Every input of a spare is on one of them, as listed below, and every output is
+left open.
+
+.. list-table:: Cells of an island
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Name
+     - Inputs on
+   * - ``INVx4_ASAP7_75t_L``
+     - 2
+     - ``inv``
+     - ``lo``
+   * - ``BUFx4_ASAP7_75t_L``
+     - 2
+     - ``buf``
+     - ``lo``
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - ``nand``
+     - ``hi``
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - ``nor``
+     - ``lo``
+   * - ``AOI22xp5_ASAP7_75t_L``
+     - 1
+     - ``aoi``
+     - ``lo``
+   * - ``OAI22xp5_ASAP7_75t_L``
+     - 1
+     - ``oai``
+     - ``hi``
+   * - ``XOR2xp5_ASAP7_75t_L``
+     - 1
+     - ``xor``
+     - ``lo``
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - ``dff``
+     - ``lo`` (``CLK``, ``D``, ``SE`` and ``SI``)
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - ``tiehi``
+     - drives ``hi``
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ``tielo``
+     - drives ``lo``
+
+An island's cells take 127 sites (6.86 um of row), 50 of them for the two
+flops. A spare is named ``spare_<island>_<name><n>`` with ``n`` from 0
+(``spare_07_nand1``). Islands are numbered from ``00`` by the height of their
+centre and then from west to east, with at least two digits. One script
+places and names every spare, and it finds the free sites by querying the
+database. The spares and the tie nets are ``dont_touch``, so that no repair
+uses, moves or resizes them.
+
+Every spare is LVT, the flavour of the flops and the clock tree. A metal-only
+fix cannot change a cell's threshold, and the RVT ``SDFHx1`` is 18 to 23 ps
+slower from clock to output at SS, more than the partition's worst setup slack
+in release 1.2 (+14.4 ps). LVT spares add nothing to the SLVT share and hold
+no banned cell.
+
+A spare flop has its clock, data, scan input and scan enable on the island's
+``lo`` net. It holds no state that anything reads, it is not on the clock
+tree, and it is left out of the scan chains, which keep release 1.2's order
+and length. The clock-tree comparison of the sign-off command counts every
+new flop, so the spare configurations exempt the spare flops
+(``spare_*_dff*``) from it.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+Every register of a level (flops and latches, the top's channel registers
+included) must have an island within 20 um, measured Manhattan from the
+register's centre to the island's centre. An island's centre is the mean of
+its cells' centres. Islands are first added until every register is
+covered. More are then added, each where it shortens the registers' distances
+the most, until the spares reach about 1.5% of the level's own instances
+(without fill, taps, SRAMs and partitions) at 15 cells an island.
+
+An island's cells take free gaps of any length within a box of 5 x 5 um,
+each cell in the gap nearest the box's centre that holds it. Where no 5 um box
+near an uncovered register can hold an island, a box of 6 um and then one of
+7 um is tried. Boxes never overlap, and every cell of an island lies inside
+its box. Fill counts as free, because it is
+removed only under the spares and put back around them. Islands may stand in
+open rows, beside the SRAM pin edges and in the channels. These places are
+never used:
+
+* Under an SRAM or a partition, or in its halo (0.54 um around an SRAM,
+  1.08 um east and west and 0.54 um north and south of a partition).
+* In a pin strip. The partition's pin strips are the 2.16 um keep-outs in
+  front of the SRAM pin edges, which hold the SRAMs' hold buffers. The top's
+  pin strip is the south strip under the front row of partitions, which
+  holds the port buffers.
+* Under M1 or M2 signal wiring or a via on it, or within two sites of such a
+  shape.
+  A spare's M1 pins need a free M2 track above them for the tie net's via,
+  and the flop's own M2 pin shapes must stay clear of existing wires.
+
+.. list-table:: Islands of release 1.3 (run 19)
+   :header-rows: 1
+
+   * - Level
+     - Own instances
+     - Islands
+     - Spares
+     - Boxes used
+     - Farthest register
+   * - ``mrtf_lane``
+     - 27,218
+     - 27
+     - 405
+     - 26 of 5 um, 1 of 6 um
+     - 19.88 um
+   * - ``mrtf_top``
+     - 18,667
+     - 19
+     - 285
+     - 18 of 5 um, 1 of 7 um
+     - 19.58 um
+
+Spare stage
+~~~~~~~~~~~
+
+Each level's stage runs on release 1.2's final database, the partition
+first. The top reads the partition's views rebuilt from its spare database.
+Fill is removed under the planned cells, the spares are created, and
+``global_connect`` ties their supply pins. The router moves neighbouring
+wires, clock trunks included, even when they are marked fixed. The tie nets
+are therefore routed in a separate session in which every other net is held as
+special wiring, and only the tie nets' wiring is spliced into the database.
+Tie wiring is on M1 to M3 inside each island, so every wire and via from M4
+up is release 1.2's. The fill is then put back, ``global_connect`` runs again
+for the new fill, and the GDS is written.
+
+The sign-off configurations ``mrtf_lane_spare`` and ``mrtf_top_spare`` take
+the 1.2 GHz grade's locked limits and hold ports, pins, pin order, outline,
+placement, the clock tree and the layers V3 and M4 to M9 to release 1.2's
+final databases. Their goals allow no moved, resized or removed cell and at
+most two rerouted nets an island, and 300 to 600 added cells in the
+partition and 200 to 500 at the top. Setup and hold at each level and flat
+are expected within 3 ps of release 1.2's, and a larger change is traced to
+its path before release.
+
+The spare check reads each level's final database and writes the spare table
+of the hand-off (see *Integration notes*). It fails on any of these:
+
+* an input of a spare that is not on its island's tie net
+* an output of a spare that is connected
+* a spare or a tie net without ``dont_touch``
+* tie wiring above M3 or more than 1.0 um outside its island's cells, or a
+  tie net with no wiring
+* a supply pin of a spare off its net (``VDD`` or ``VSS``)
+* a spare that is not LVT
+* an island that lacks a cell of the table above
+* a register farther than 20 um from every island
+
 RTL freeze
 ----------
 
