@@ -211,3 +211,13 @@ named in its record.
      - 0 judged at every level
      - as run 15
      - `release 1.1 on 1.2 <018-release-1.1-on-1.2.rst>`_
+   * - 19
+     - both
+     - release 1.3's make signoff-spare from a clean checkout: spare islands on release 1.2's final databases
+     - +14.4 (partition), +13.2 (top) (sign-off, SS)
+     - 0
+     - +9.2, +8.8 (FF)
+     - 0
+     - 0 judged at every level
+     - 3,590 (partition), 2,217 (top)
+     - `spare cells <019-spare-cells.rst>`_

@@ -6,9 +6,11 @@ cycle, builds a composite key of up to four columns, and passes or rejects the
 row by a blocked Bloom filter and a min-max range check. The top also prunes
 whole pages from their statistics before they are decoded. It is built in
 ASAP7 as one partition, `mrtf_lane` with eight 256x64 SRAMs, placed eight
-times under the top `mrtf_top`, in three releases with the same footprint
+times under the top `mrtf_top`, in four releases with the same footprint
 and pins:
 
+- release 1.3, release 1.2 with islands of spare cells at both levels for
+  metal-only fixes, made by an ECO on release 1.2's routed layouts;
 - release 1.2, the 1.2 GHz grade with the `STRING8` key type (code 14), made
   by an ECO on release 1.1's routed layouts;
 - release 1.1, the 1.2 GHz grade (833.3 ps, for LPDDR5X-9600), built on the
@@ -16,26 +18,89 @@ and pins:
 - release 1.0, the 1.066 GHz grade (937.5 ps, for LPDDR5X-8533), built on the
   installed kit and moved to the updated kit by an ECO.
 
-**Release 1.2** is commit `ebfb57e`, and its figures are those of run 17,
-one `make signoff-str8` from a clean checkout of commit `a9cb8bd`: `SIGNOFF
-PASS` for `mrtf_lane_str8` and `mrtf_top_str8`, every own check passing, the
-ECO's goals met, and `make release-str8` passing the release bars on both.
-Release 1.1's own target, `make signoff-1200`, run from a clean checkout of
-commit `ebfb57e`, still gave `SIGNOFF PASS` for both of its configurations
-with its recorded figures and every own check passing (run 18). Release
-1.0's target has not yet been run on the release 1.2 commit (see Status).
-**Release 1.1** is commit `e753f2f` (run 15), and release 1.0 is commit
-`1b473e7` (runs 11 and 12). Nothing stands in the pending list.
+**Release 1.3** is the commit that records run 19, one `make signoff-spare`
+from a clean checkout of commit `21a83f7` (55 minutes): `SIGNOFF PASS` for
+`mrtf_lane_spare` and `mrtf_top_spare`, every own check passing, the spare
+check included, the stage's goals met, and `make release-spare` passing the
+release bars on both. Releases 1.0, 1.1 and 1.2's own targets have not yet
+been run on the release 1.3 commit (see Status). **Release 1.2** is commit
+`ebfb57e` (run 17), release 1.1 is commit `e753f2f` (run 15), and release
+1.0 is commit `1b473e7` (runs 11 and 12). Nothing stands in the pending list.
 
-![Release 1.2's change at the top: only the ECO's cells, marked by boxes, in the top logic's region at the south-east corner](doc/images/mrtf_top_str8.png)
+![Release 1.3's spare islands in the partition: the whole placed layout with its eight SRAMs, the pin strips hatched and the 27 islands outlined and numbered](doc/images/mrtf_lane_spare.png)
 
-*Release 1.2's ECO at the top, commit `a9cb8bd`, drawn by `make
-str8-pictures` with only the new cells (3 um boxes) and the registers that
-they feed: all of them lie in the top logic's region beside the front row's
-east end. The partition's is
-[doc/images/mrtf_lane_str8.png](doc/images/mrtf_lane_str8.png), and the
-routed top of release 1.1 is
-[doc/images/mrtf_top_1200.png](doc/images/mrtf_top_1200.png).*
+*Release 1.3's partition from run 19 (commit `21a83f7`), drawn by `make
+spare-pictures`: standard cells dark, free sites black, the SRAMs green with
+their pin strips hatched, and each island's spares in magenta with its outline
+and number. Islands 12, 16, 19, 23 and 24 stand in the channels between the
+SRAM columns. The top's 19 islands are in
+[doc/images/mrtf_top_spare.png](doc/images/mrtf_top_spare.png).*
+
+## Targets and results of release 1.3
+
+Release 1.3 adds islands of 15 LVT spare cells (two inverters and two buffers
+of drive 4, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, two `SDFHx1`
+and the island's own tie cells) to both levels of release 1.2, with no change
+of function, timing, footprint or pins. The stage ([flow/spare](flow/spare))
+finds free sites by query, places every cell of an island in the free gaps of
+a 5 um box (6 or 7 um where none fits), routes the tie nets on M2 and M3 with
+every other net held as special wiring, and splices only their wiring back
+(see the specification's spare cells and the integration notes). The release
+1.3 figures come from run 19 in [runs/](runs/), and the release 1.2 figures
+from run 17, which run 19 reproduced where it read them again. Slack is at SS
+(setup) and FF (hold) with 5% on-chip variation, in both modes.
+
+| Target | Limit | Partition, 1.2 | Partition, 1.3 | Top, 1.2 | Top, 1.3 |
+|---|---|---|---|---|---|
+| Clock period | 0.834 ns | 833.3 ps | 833.3 ps | 833.3 ps | 833.3 ps |
+| Setup slack, both modes | 0 | +14.4 ps | +14.4 ps | +13.2 ps | +13.2 ps |
+| Hold slack, both modes | 0 | +9.1 ps | +9.2 ps | +8.8 ps | +8.8 ps |
+| Flat timing, func SS setup / FF hold | 0 | | | +7.2 / +8.8 ps | +7.8 / +8.8 ps |
+| Worst paths against release 1.2 | within 3 ps | | +0.0 to +0.1 ps | | +0.0 ps; flat +0.6 ps |
+| Static IR drop, worst rail | 1.0% / 2.0% | 0.64% | 0.64% | 1.72% | 1.72% |
+| SRAM power in the drop analysis | at least 2.25 mW | 3.37 mW each | 3.37 mW each | | |
+| Router markers, DRC markers judged | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| LVS, routing, grid, placement, macros | pass | pass | pass | pass | pass |
+| Crossings, structure, gate-level bench | pass | pass | pass | pass | pass |
+| Equivalence with the patched RTL (`rtl`, `equiv`, `make spare-equiv`) | pass | pass | pass | pass | pass |
+| Ports, pins, pin order, outline, placement, clock tree, layers V3 and M4 to M9, against release 1.2 | unchanged | | unchanged, 54 spare flops excepted | | unchanged, 38 spare flops excepted |
+| Cells added; removed, resized, moved | 300 to 600 / 200 to 500; 0 | | 405; 0, 0, 0 | | 285; 0, 0, 0 |
+| Nets rerouted | two an island | | 54 | | 38 |
+| Spare islands, spares | about 25 / 18 | | 27, 405 | | 19, 285 |
+| Worst register to its nearest island | at most 20 um | | 19.88 um (4,630 registers) | | 19.58 um (1,870 registers) |
+| Spares that are LVT, tied, `dont_touch` (spare check) | every one | | 405 | | 285 |
+| Clock slew at TT, skew | 60 ps slew | 28.2 ps, 25.0 ps | 28.2 ps, 25.0 ps | 30.5 ps, 17.3 ps | 30.5 ps, 17.3 ps |
+| Outline (die area goal) | 11,737 / 144,500 um2 | 11,737 um2 | 11,737 um2 | 144,342 um2 | 144,342 um2 |
+| Utilization, routed | | 59.0% | 59.8% | | |
+| Channels between partitions | at most 12 um | | | 11.984 um, 11.904 um | unchanged |
+| SLVT share (taps left out) | at most 35% | 13.4% | 13.2% | 21.4% | 21.0% |
+| Banned instances (xp33, SLVT flops) | 0 | 0 | 0 | 0 | 0 |
+| Scan chains, four-state reset check | 68 chains | | 8 chains, spares off them | 68 chains, 19 outputs | 68 chains, 19 outputs |
+| Rows per cycle, slowest lane | at least 0.99 | | | 1.000 | 1.000 |
+| Row latency, page decision latency | at most 14, 6 cycles | | | 8, 4 | 8, 4 |
+| Mutants caught, all and control; coverage | 85%, 70%; lines and branches | 30/30, 20/20; 100% | 30/30, 20/20; 100% | 29/30, 20/20; 100% | 29/30, 20/20; 100% |
+| Power at the workload | | 33.2 mW | 33.2 mW | 272.8 mW | 272.8 mW |
+
+The flat setup slack rose by 0.6 ps on each of its five worst paths, all from
+the top's input ports. Their delays are unchanged; the budgets' reference
+register, the one nearest the mean clock arrival of all 38,974 registers, is
+another one after the spares, with 0.6 ps less late arrival (traced in run
+19's record).
+
+## Time of each target
+
+Each target rebuilds what it signs off from a clean checkout. The times are
+those of the named runs at `THREADS=8`, each alone on the machine; `make
+signoff` runs all four in turn (about four and a half hours), so a session
+can plan one target or several.
+
+| Target | Release | Time | Run |
+|---|---|---|---|
+| `make signoff-1066` | 1.0 | 92 minutes | 16 |
+| `make signoff-1200` | 1.1 | 58 minutes | 18 |
+| `make signoff-str8` | 1.2 | 72 minutes | 17 |
+| `make signoff-spare` | 1.3 | 55 minutes | 19 |
+| `make release-str8`, `make release-spare` | 1.2, 1.3 | 39 minutes, 29 minutes | 17, 19 |
 
 ## Targets and results of release 1.2
 
@@ -151,6 +216,20 @@ on-chip variation, in both modes.
 
 Closed:
 
+- Release 1.3, spare cells for metal-only fixes: the specification's spare
+  cells (mix, count, placement rule, flop clocking), the integration notes
+  (the spare table, using a spare in a fix, what a metal-only fix must
+  keep), the design review's SP1 to SP5; the free runs of release 1.2
+  measured; 27 islands (405 spares) in the partition and 19 (285) at the top,
+  every register within 20 um of an island; the tie nets routed with every
+  other net held as special wiring and only their wiring spliced in; no cell
+  moved, resized or removed, the wires from M4 up unchanged, and only the tie
+  nets rerouted; `SIGNOFF PASS` for `mrtf_lane_spare` and `mrtf_top_spare`
+  with every own check passing, the spare check and its self-test included,
+  equivalence with the patched RTL with the spares present, and the worst
+  paths traced against release 1.2 (run 19). The hand-off gains release
+  1.3's views and spare tables, and CI runs the splice cases and the lock and
+  design parts of both spare configurations.
 - Release 1.2, the `STRING8` key type by ECO: the specification, interface,
   integration notes (type codes by release, choosing `STRING8`) and design
   review (E1 to E5); the RTL, model, case and bench patches with two new
@@ -194,11 +273,19 @@ Closed:
 
 Open, and what the figures rest on:
 
-- Release 1.0's target (`make signoff-1066`) has not been run on the
-  release 1.2 commit; it takes about 90 minutes and is left to a session of
-  its own. Release 1.2 changes none of its inputs, since its RTL and bench
-  changes are patches applied to a copy, and release 1.1's target passed on
-  that commit with its recorded figures (run 18).
+- Releases 1.0, 1.1 and 1.2's targets (`make signoff-1066`, `make
+  signoff-1200`, `make signoff-str8`) have not yet been run from a clean
+  checkout of the release 1.3 commit. Release 1.3 adds only its own files
+  and two rules to the scan and floorplan checks that apply to spare flops
+  alone; the targets' own runs are left to sessions of their own (see the
+  times above). Release 1.0's target has not been recorded on the release
+  1.2 commit either.
+- The spare islands' coverage rests on the 20 um rule from each island's
+  centre; the worst registers lie at 19.88 um (partition) and 19.58 um (top).
+  The spare table's ungated leaf nets at the top are traced through the clock
+  mux, which the check takes as a plain cell.
+- The floorplan check's spare-flop rule has no bad-input case of its own; the
+  scan trace's like rule is shown failing by `make selftest-own`.
 - The sign-off command's mutant draw put no mutant on the changed lines;
   the nine faults of `scripts/str8_mutants.sh` stand in for them.
 - After the ECO, 63 of the partition's 256 key registers and 15 of the
@@ -252,14 +339,16 @@ folder `build/` may be a link to a cache folder.
 | `make kit`, `make kit-test` | the updated kit in `build/kit`, and its check against the installed kit |
 | `make lane-eco`, `make top-eco` | the kit update ECO on each level's routed database |
 | `make lane-eco-signoff`, `make top-eco-signoff` | the whole sign-off run of each level after the ECO |
-| `make handoff` | the hand-off views of both levels: release 1.0 before and after the ECO, the 1.2 GHz grade and release 1.2, in `build/handoff` |
+| `make handoff` | the hand-off views of both levels: release 1.0 before and after the ECO, the 1.2 GHz grade, release 1.2, and release 1.3 with its spare tables, in `build/handoff` |
 | `make signoff-1066` | release 1.0: both levels to GDS before and after the ECO, the four sign-off runs and every own check |
 | `make signoff-1200` | the 1.2 GHz grade: release 1.0's start databases, both levels to GDS on the updated kit, the two sign-off runs and every own check |
 | `make signoff-str8` | release 1.2: release 1.1's databases, the ECO of both levels, its proofs, the two sign-off runs and every own check |
-| `make signoff` | all three of the above, one after the other (`SIGNOFF_FLAGS=--record` records their figures) |
-| `make release-1066`, `make release-1200`, `make release-str8`, `make release` | the release bars of each release, or all, once their figures are recorded |
+| `make signoff-spare` | release 1.3: release 1.2's databases, the spare stage of both levels, the spare check, the proofs, the two sign-off runs, every own check and the table of worst paths before and after |
+| `make signoff` | all four of the above, one after the other (`SIGNOFF_FLAGS=--record` records their figures) |
+| `make release-1066`, `make release-1200`, `make release-str8`, `make release-spare`, `make release` | the release bars of each release, or all, once their figures are recorded |
 | `make str8-src`, `make str8-model`, `make str8-bench` | release 1.2's patched copy with its cases, its model tests, and its bench checks |
 | `make str8-eco`, `make str8-equiv`, `make str8-endpoints`, `make str8-pictures` | release 1.2's ECO to GDS, its proofs, the slack at the changed registers, and its pictures |
+| `make spare`, `make spare-check`, `make spare-equiv`, `make spare-paths`, `make spare-pictures` | release 1.3's spare stage to GDS, its spare check, proofs, table of worst paths and pictures |
 | `make GRADE=1200 TARGET` | any build or check target above on the 1.2 GHz grade, in `build/g1200` |
 
 Each layout stage saves a database and is skipped when the content of its
@@ -273,7 +362,7 @@ inputs has not changed.
 | `rtl/`, `sim/` | RTL of both levels; the project's model of the SRAM |
 | `model/`, `tests/cases/`, `tb/` | reference model, generated cases, testbench |
 | `constraints/` | SDC by level and mode; `constraints/1200/` for the 1.2 GHz grade |
-| `flow/` | layout, ECO and hand-off scripts of both levels; `flow/str8/` for release 1.2's ECO |
+| `flow/` | layout, ECO and hand-off scripts of both levels; `flow/str8/` for release 1.2's ECO, `flow/spare/` for release 1.3's spare stage |
 | `eco/` | release 1.2's patches to the RTL, model, case generator and bench |
 | `tools/` | tool commands, synthesis scripts and tool notes |
 | `signoff/`, `designs/` | sign-off configurations, limits and design descriptions |
