@@ -18,11 +18,13 @@ and pins:
 - release 1.0, the 1.066 GHz grade (937.5 ps, for LPDDR5X-8533), built on the
   installed kit and moved to the updated kit by an ECO.
 
-**Release 1.3** is the commit that records run 19, one `make signoff-spare`
-from a clean checkout of commit `21a83f7` (55 minutes): `SIGNOFF PASS` for
-`mrtf_lane_spare` and `mrtf_top_spare`, every own check passing, the spare
-check included, the stage's goals met, and `make release-spare` passing the
-release bars on both. Releases 1.0, 1.1 and 1.2's own targets have not yet
+**Release 1.3** is commit `e7ca5b4`, and its figures are those of run 19,
+one `make signoff-spare` from a clean checkout of commit `21a83f7` (55
+minutes): `SIGNOFF PASS` for `mrtf_lane_spare` and `mrtf_top_spare`, every
+own check passing, the spare check included, the stage's goals met, and `make
+release-spare` passing the release bars on both. `make handoff-spare` in the
+same checkout wrote both levels' views (14 parts each passing) with their
+spare tables. Releases 1.0, 1.1 and 1.2's own targets have not yet
 been run on the release 1.3 commit (see Status). **Release 1.2** is commit
 `ebfb57e` (run 17), release 1.1 is commit `e753f2f` (run 15), and release
 1.0 is commit `1b473e7` (runs 11 and 12). Nothing stands in the pending list.
