@@ -221,3 +221,23 @@ named in its record.
      - 0 judged at every level
      - 3,590 (partition), 2,217 (top)
      - `spare cells <019-spare-cells.rst>`_
+   * - 20
+     - both
+     - release 1.2's make signoff-str8 from a clean checkout of the release 1.3 commit
+     - +14.4 (partition), +13.2 (top) (sign-off, SS)
+     - 0
+     - +9.1, +8.8 (FF)
+     - 0
+     - 0 judged at every level
+     - as run 17
+     - `release 1.2 on 1.3 <020-release-1.2-on-1.3.rst>`_
+   * - 21
+     - both
+     - release 1.1's make signoff-1200 from a clean checkout of the release 1.3 commit
+     - +13.2 (partition), +11.0 (top) (sign-off, SS)
+     - 0
+     - +9.6, +8.9 (FF)
+     - 0
+     - 0 judged at every level
+     - as run 15
+     - `release 1.1 on 1.3 <021-release-1.1-on-1.3.rst>`_

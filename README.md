@@ -24,8 +24,11 @@ minutes): `SIGNOFF PASS` for `mrtf_lane_spare` and `mrtf_top_spare`, every
 own check passing, the spare check included, the stage's goals met, and `make
 release-spare` passing the release bars on both. `make handoff-spare` in the
 same checkout wrote both levels' views (14 parts each passing) with their
-spare tables. Releases 1.0, 1.1 and 1.2's own targets have not yet
-been run on the release 1.3 commit (see Status). **Release 1.2** is commit
+spare tables. Release 1.2's target (`make signoff-str8`, run 20)
+and release 1.1's (`make signoff-1200`, run 21), each from a clean checkout
+of commit `e7ca5b4`, still give `SIGNOFF PASS` with their recorded figures
+and every own check passing. Release 1.0's target has not yet been run on
+the release 1.3 commit (see Status). **Release 1.2** is commit
 `ebfb57e` (run 17), release 1.1 is commit `e753f2f` (run 15), and release
 1.0 is commit `1b473e7` (runs 11 and 12). Nothing stands in the pending list.
 
@@ -99,8 +102,8 @@ can plan one target or several.
 | Target | Release | Time | Run |
 |---|---|---|---|
 | `make signoff-1066` | 1.0 | 92 minutes | 16 |
-| `make signoff-1200` | 1.1 | 58 minutes | 18 |
-| `make signoff-str8` | 1.2 | 72 minutes | 17 |
+| `make signoff-1200` | 1.1 | 57 minutes | 21 |
+| `make signoff-str8` | 1.2 | 59 minutes | 20 |
 | `make signoff-spare` | 1.3 | 55 minutes | 19 |
 | `make release-str8`, `make release-spare` | 1.2, 1.3 | 39 minutes, 29 minutes | 17, 19 |
 
@@ -229,7 +232,9 @@ Closed:
   nets rerouted; `SIGNOFF PASS` for `mrtf_lane_spare` and `mrtf_top_spare`
   with every own check passing, the spare check and its self-test included,
   equivalence with the patched RTL with the spares present, and the worst
-  paths traced against release 1.2 (run 19). The hand-off gains release
+  paths traced against release 1.2 (run 19). Releases 1.1 and 1.2's
+  targets pass on the release 1.3 commit with their recorded figures (runs
+  21 and 20). The hand-off gains release
   1.3's views and spare tables, and CI runs the splice cases and the lock and
   design parts of both spare configurations.
 - Release 1.2, the `STRING8` key type by ECO: the specification, interface,
@@ -275,13 +280,12 @@ Closed:
 
 Open, and what the figures rest on:
 
-- Releases 1.0, 1.1 and 1.2's targets (`make signoff-1066`, `make
-  signoff-1200`, `make signoff-str8`) have not yet been run from a clean
-  checkout of the release 1.3 commit. Release 1.3 adds only its own files
-  and two rules to the scan and floorplan checks that apply to spare flops
-  alone; the targets' own runs are left to sessions of their own (see the
-  times above). Release 1.0's target has not been recorded on the release
-  1.2 commit either.
+- Release 1.0's target (`make signoff-1066`, about 90 minutes) has not yet
+  been run from a clean checkout of the release 1.3 commit, nor recorded on
+  the release 1.2 commit; it is left to a session of its own. Release 1.3
+  adds only its own files and two rules to the scan and floorplan checks that
+  apply to spare flops alone, and releases 1.1 and 1.2's targets passed on
+  it with their recorded figures (runs 20 and 21).
 - The spare islands' coverage rests on the 20 um rule from each island's
   centre; the worst registers lie at 19.88 um (partition) and 19.58 um (top).
   The spare table's ungated leaf nets at the top are traced through the clock
