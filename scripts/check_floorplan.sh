@@ -38,7 +38,11 @@ selftest() {
     fi
     echo "self-test: good $good"
     good="$bad_dir/good.def"
-    if ! python3 scripts/make_bad_floorplan.py "$good" "$bad_dir"; then
+
+    # The spare copies take the cell sizes from the same kit LEFs that the check reads.
+    local lef="${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}/lef"
+    if ! python3 scripts/make_bad_floorplan.py "$good" "$bad_dir" \
+        "$lef"/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef "$lef/fakeram_256x64.lef"; then
         echo "floorplan check self-test: 0 passed, 1 failed"
         return 1
     fi
@@ -49,6 +53,17 @@ selftest() {
         passed=$((passed + 1))
     else
         echo "self-test good: FAIL $(grep -m1 ': FAIL' "$bad_dir/good.log")"
+        failed=$((failed + 1))
+    fi
+
+    # the good DEF with one tied spare flop must pass, with the flop counted
+    local spare_line=""
+    if run_check lane "$bad_dir/good_spare.def" "$bad_dir/good_spare.log" >/dev/null \
+        && spare_line=$(grep -m1 '^check spare_flops: PASS [1-9]' "$bad_dir/good_spare.log"); then
+        echo "self-test good_spare: PASS ($spare_line)"
+        passed=$((passed + 1))
+    else
+        echo "self-test good_spare: FAIL $(grep -m1 ': FAIL\|^check spare_flops' "$bad_dir/good_spare.log")"
         failed=$((failed + 1))
     fi
 

@@ -327,6 +327,36 @@ proc trace_chain {bit limit} {
     }
 }
 
+# Spare flops (release 1.3) stay out of the chains, with every input on their island's low tie net.
+# Return 1 for a tied spare flop and 0 for any other instance, and fail on an untied spare flop.
+proc is_tied_spare {inst} {
+    if {![regexp {^spare_([0-9]+)_dff[0-9]+$} [$inst getName] -> island]} { return 0 }
+    foreach pin {CLK D SE SI} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [$net getName] ne "spare_${island}_lo"} {
+            error "spare flop [$inst getName] has $pin off its tie net spare_${island}_lo"
+        }
+    }
+    return 1
+}
+
+# Count the tied spare flops and their islands.
+proc check_spare_flops {} {
+    global block
+    set flops 0
+    set islands {}
+    foreach inst [$block getInsts] {
+        if {![is_tied_spare $inst]} continue
+        regexp {^spare_([0-9]+)_} [$inst getName] -> island
+        dict set islands $island 1
+        incr flops
+    }
+    if {!$flops} { return "no spare flops" }
+    set count [dict size $islands]
+    format "%d spare %s in %d %s, CLK, D, SE and SI on their tie nets" \
+        $flops [expr {$flops == 1 ? "flop" : "flops"}] $count [expr {$count == 1 ? "island" : "islands"}]
+}
+
 # Trace the given chains and check that they hold every scan flop in lengths within 2%.
 proc check_chains {bits ports} {
     global block on_chain
@@ -337,16 +367,7 @@ proc check_chains {bits ports} {
     set plain {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        # Spare flops (release 1.3) stay out of the chains, with every input on their island's low tie net.
-        if {[regexp {^spare_([0-9]+)_dff[0-9]+$} [$inst getName] -> island]} {
-            foreach pin {CLK D SE SI} {
-                set net [[$inst findITerm $pin] getNet]
-                if {$net eq "NULL" || [$net getName] ne "spare_${island}_lo"} {
-                    error "spare flop [$inst getName] has $pin off its tie net spare_${island}_lo"
-                }
-            }
-            continue
-        }
+        if {[is_tied_spare $inst]} continue
         if {[is_scan_flop $master]} {
             incr total
         } elseif {[regexp {^(ASYNC_)?DFF|^DHL|^DLL} [$master getName]]} {
@@ -617,6 +638,7 @@ if {$level eq "lane"} {
         check_chains {0 1 2 3 4 5 6 7} 8
     }
 
+    check spare_flops check_spare_flops
     check pin_edges check_pin_edges
     check layers check_layers
     check cells check_cells
@@ -761,6 +783,7 @@ if {$level eq "lane"} {
         format "%d partition chains joined to their ports" [expr {8 * $lanes}]
     }
 
+    check spare_flops check_spare_flops
     check pin_edges check_pin_edges
     check layers check_layers
     check cells check_cells
