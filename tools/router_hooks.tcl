@@ -32,3 +32,8 @@ proc repair_on_extraction {rules setup_margin hold_margin time_limit} {
 proc extract_for_timing {rules} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# count the opens, dead ends, rings and joints of the routed signal wiring
+proc count_wiring_faults {} {
+    return [check_wiring -verbose]
+}
