@@ -1,4 +1,4 @@
-# Hand-off views of both levels: release 1.0 before and after the kit update ECO, and releases 1.1 to 1.3
+# Hand-off views of both levels: release 1.0 before and after the kit update ECO, and releases 1.1 to 1.4
 # Included at the end of the Makefile, after tools/tools.mk, tools/top.mk and mk/eco.mk.
 
 include tools/handoff.mk
@@ -44,6 +44,14 @@ HANDOFF_SPARE_LANE_GDS ?= build/spare/mrtf_lane/mrtf_lane.gds
 HANDOFF_SPARE_TOP      ?= build/spare/mrtf_top/mrtf_top
 HANDOFF_SPARE_TOP_GDS  ?= build/spare/mrtf_top/mrtf_top.gds
 
+# release 1.4: the keybits stage's partition, release 1.3's top with the new partition GDS merged in
+HANDOFF_KEYBITS_KIT      ?= build/kit
+HANDOFF_KEYBITS_SDC_DIR  ?= constraints/1200
+HANDOFF_KEYBITS_LANE     ?= build/keybits/mrtf_lane/mrtf_lane
+HANDOFF_KEYBITS_LANE_GDS ?= build/keybits/mrtf_lane/mrtf_lane.gds
+HANDOFF_KEYBITS_TOP      ?= build/keybits/mrtf_top/mrtf_top
+HANDOFF_KEYBITS_TOP_GDS  ?= build/keybits/mrtf_top/mrtf_top.gds
+
 # $(call HANDOFF_LEVEL,PHASE,DESIGN,DATABASE WITHOUT .odb,GDS,KIT[,CONSTRAINT FOLDER])
 # The top is timed with the partition views of the same phase.
 HANDOFF_LEVEL = HANDOFF_DB=$(3).odb HANDOFF_DEF=$(3).def HANDOFF_GDS=$(4) HANDOFF_KIT=$(5) \
@@ -53,9 +61,10 @@ HANDOFF_LEVEL = HANDOFF_DB=$(3).odb HANDOFF_DEF=$(3).def HANDOFF_GDS=$(4) HANDOF
 
 .PHONY: handoff handoff-pre handoff-post handoff-pre-lane handoff-pre-top handoff-post-lane handoff-post-top \
 	handoff-1200 handoff-1200-lane handoff-1200-top handoff-str8 handoff-str8-lane handoff-str8-top \
-	handoff-spare handoff-spare-lane handoff-spare-top handoff-selftest
+	handoff-spare handoff-spare-lane handoff-spare-top handoff-keybits handoff-keybits-lane handoff-keybits-top \
+	handoff-selftest
 
-handoff: handoff-pre handoff-post handoff-1200 handoff-str8 handoff-spare
+handoff: handoff-pre handoff-post handoff-1200 handoff-str8 handoff-spare handoff-keybits
 
 handoff-pre: handoff-pre-top
 
@@ -102,6 +111,17 @@ handoff-spare-lane: spare-lane-gds spare-check
 handoff-spare-top: handoff-spare-lane spare-top-gds
 	$(call HANDOFF_LEVEL,spare,mrtf_top,$(HANDOFF_SPARE_TOP),$(HANDOFF_SPARE_TOP_GDS),$(HANDOFF_SPARE_KIT),$(HANDOFF_SPARE_SDC_DIR))
 	cp $(HANDOFF_SPARE_TOP)_spares.tsv $(HANDOFF_OUT)/spare/mrtf_top/mrtf_top_spares.tsv
+
+# release 1.4's spare table marks the spares that the new clamp uses
+handoff-keybits: handoff-keybits-top
+
+handoff-keybits-lane: keybits-lane-gds keybits-check
+	$(call HANDOFF_LEVEL,keybits,mrtf_lane,$(HANDOFF_KEYBITS_LANE),$(HANDOFF_KEYBITS_LANE_GDS),$(HANDOFF_KEYBITS_KIT),$(HANDOFF_KEYBITS_SDC_DIR))
+	cp $(HANDOFF_KEYBITS_LANE)_spares.tsv $(HANDOFF_OUT)/keybits/mrtf_lane/mrtf_lane_spares.tsv
+
+handoff-keybits-top: handoff-keybits-lane keybits-top-gds
+	$(call HANDOFF_LEVEL,keybits,mrtf_top,$(HANDOFF_KEYBITS_TOP),$(HANDOFF_KEYBITS_TOP_GDS),$(HANDOFF_KEYBITS_KIT),$(HANDOFF_KEYBITS_SDC_DIR))
+	cp $(HANDOFF_KEYBITS_TOP)_spares.tsv $(HANDOFF_OUT)/keybits/mrtf_top/mrtf_top_spares.tsv
 
 # the constraints check on bad inputs, written from the partition's hand-off before the ECO
 handoff-selftest:

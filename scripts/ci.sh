@@ -74,6 +74,13 @@ step spare_splice make spare-splice-test
 step spare_design bash -c 'signoff run signoff/mrtf_lane_spare.toml --only lock,design --out build/ci/signoff_lane_spare \
     && signoff run signoff/mrtf_top_spare.toml --only lock,design --out build/ci/signoff_top_spare'
 
+# release 1.4: the patched model, the keybits configurations' lock, design and bench parts, the change's
+# faults in the bench, and the splice cases
+step keybits_model make keybits-src keybits-model
+step keybits_bench make keybits-bench
+step keybits_faults make keybits-faults
+step keybits_splice make keybits-splice-test
+
 echo "ci failures:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -24,6 +24,28 @@ if {[llength $failures]} {
     error "spare check: FAIL [join $failures {; }]"
 }
 
+# read the list of used spares
+# A metal-only fix wires some spares into the logic. The list (the first column of a table with a header
+# line) names them, and only those are exempt from the tied-input and open-output rules.
+set used {}
+if {[info exists ::env(SPARE_CHECK_USED)] && $::env(SPARE_CHECK_USED) ne ""} {
+    if {![file isfile $::env(SPARE_CHECK_USED)]} {
+        error "spare check: FAIL missing input: no list of used spares $::env(SPARE_CHECK_USED)"
+    }
+    set source [open $::env(SPARE_CHECK_USED)]
+    gets $source
+    while {[gets $source line] >= 0} {
+        if {[string trim $line] ne ""} {
+            dict set used [lindex [split $line \t] 0] 1
+        }
+    }
+    close $source
+    if {![dict size $used]} {
+        error "spare check: FAIL unparsed input: $::env(SPARE_CHECK_USED) names no spare"
+    }
+    puts "spare check: [dict size $used] used spares listed in $::env(SPARE_CHECK_USED)"
+}
+
 # open the database
 read_db $::env(SPARE_CHECK_DB)
 set block [ord::get_db_block]
@@ -82,6 +104,12 @@ dict for {island insts} $islands {
     incr spares [llength $insts]
 }
 puts "spare check: $spares spares in [dict size $islands] islands, [llength $registers] registers"
+foreach name [dict keys $used] {
+    if {![regexp {^spare_([0-9]+)_} $name -> island] || ![dict exists $islands $island] || \
+            [lsearch -exact [lmap inst [dict get $islands $island] {$inst getName}] $name] < 0} {
+        fail "used spare $name: no such spare"
+    }
+}
 if {!$spares} {
     fail "no spares: the database has no spare_* instance"
 }
@@ -129,11 +157,22 @@ dict for {island insts} $islands {
         } elseif {$cell ne $want} {
             fail "spare $name: $cell, not $want"
         }
+        set is_used [dict exists $used $name]
+        set outputs 0
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             set pin [$mterm getName]
             set on [net_name [$iterm getNet]]
             set signal_type [$mterm getSigType]
+            if {$is_used && $signal_type ni {POWER GROUND}} {
+                # used spare: every signal pin on a net
+                if {$on eq "nothing"} {
+                    fail "used spare $name: $pin is open"
+                } elseif {[$mterm getIoType] eq "OUTPUT"} {
+                    incr outputs
+                }
+                continue
+            }
             if {$signal_type in {POWER GROUND}} {
                 set supply [expr {$signal_type eq "POWER" ? "VDD" : "VSS"}]
                 if {$on ne $supply} {
@@ -152,6 +191,9 @@ dict for {island insts} $islands {
             } elseif {$on ne "nothing"} {
                 fail "output $name/$pin is connected to $on"
             }
+        }
+        if {$is_used && !$outputs} {
+            fail "used spare $name: no output on a net"
         }
     }
 
@@ -357,12 +399,16 @@ dict for {island centre} $centres {
 
 # write the spare table
 set out [open $::env(SPARE_CHECK_TABLE) w]
-puts $out "instance\tcell\tisland\tx_um\ty_um\tleaf_net"
+puts $out "instance\tcell\tisland\tx_um\ty_um\tleaf_net[expr {[dict size $used] ? "\tuse" : ""}]"
 dict for {island insts} $islands {
     foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] {
         set box [$inst getBBox]
-        puts $out [join [list [$inst getName] [[$inst getMaster] getName] $island [format %.3f [expr {double([$box xMin]) / $dbu}]] \
-            [format %.3f [expr {double([$box yMin]) / $dbu}]] [lindex [dict get $nearest $island] 0]] \t]
+        set row [list [$inst getName] [[$inst getMaster] getName] $island [format %.3f [expr {double([$box xMin]) / $dbu}]] \
+            [format %.3f [expr {double([$box yMin]) / $dbu}]] [lindex [dict get $nearest $island] 0]]
+        if {[dict size $used]} {
+            lappend row [expr {[dict exists $used [$inst getName]] ? "used" : "free"}]
+        }
+        puts $out [join $row \t]
     }
 }
 close $out
@@ -389,4 +435,4 @@ if {[llength $failures]} {
     }
     error "spare check: FAIL, [llength $failures] failures"
 }
-puts "spare check: PASS $spares spares in [dict size $islands] islands, every register within 20 um (worst [format %.2f [lindex $worst 0]] um), ties and wiring clean"
+puts "spare check: PASS $spares spares[expr {[dict size $used] ? " ([dict size $used] used)" : ""}] in [dict size $islands] islands, every register within 20 um (worst [format %.2f [lindex $worst 0]] um), ties and wiring clean"

@@ -1,0 +1,58 @@
+# Top level, release 1.4: bits per key from 1, by a metal-only ECO in the partition of release 1.3
+include = ["signoff/mrtf_top_1200.limits.toml", "signoff/mrtf_top.common.toml",
+           "signoff/mrtf_top_1200.budgets.toml", "signoff/kit_update.toml"]
+design = "designs/mrtf_top_keybits.json"
+# The top's DRC and extraction read 1.7 million fill cells, so every tool gets three times its time-out.
+patience = 3
+
+# Release 1.2's RTL and bench with the keybits patch, which leaves the top's own RTL as it is. The layout
+# is release 1.3's top, with the partition's keybits views and GDS.
+[vars]
+kit = "build/kit"
+synth = "build/keybits/ref/mrtf_top/synth.v"
+def = "build/keybits/mrtf_top/mrtf_top.def"
+gds = "build/keybits/mrtf_top/mrtf_top.gds"
+views = "build/keybits/mrtf_top/views"
+lane_gds = "build/keybits/mrtf_lane/mrtf_lane.gds"
+start = "build/spare/mrtf_top/mrtf_top.def"
+
+[files]
+synth = "$synth"
+def = "$def"
+gds = "$gds"
+
+# The change lies inside the partition, so the top keeps its netlist and every layer of its own.
+[frozen]
+start = "$start"
+keep = ["ports", "pins", "pin_order", "outline", "netlist", "placement", "base_layers", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.4 changes only the partition's wiring, so release 1.3's top layout stands as it is"
+
+# size of the stage: nothing of the top's own changes
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+[[macro]]
+name = "mrtf_lane"
+# The abstract is the top's copy, with the M5 obstruction clipped to the south edge, which the layout was
+# routed with. The timing views are the partition's keybits views, one corner a session.
+lef = "$views/mrtf_lane.lef"
+gds = "$lane_gds"
+lib = { slow = "$views/mrtf_lane_SS.lib", typical = "$views/mrtf_lane_TT.lib", fast = "$views/mrtf_lane_FF.lib" }
