@@ -427,3 +427,67 @@ the spares on each level's final database (see the specification's section
        after the spares are created and again after the fill is put back.
      - the sign-off command's grid and drop checks in run 19; the spare check
        (supply pins)
+
+Review of the bits-per-key ECO plan
+-----------------------------------
+
+The plan for bits per key from 1 by a metal-only ECO with release 1.3's spare
+cells (release 1.4) was read against the requirements, with the whole plan,
+by one reader who had no part in it. Rows K1 to K4 are its findings. Bench
+runs of release 1.4 are named by their ``+test`` plusarg in the patched
+bench, and the change's faults by their names in ``make keybits-faults``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The fault "above 8 not lowered" cannot be caught at the ports. With
+       the field at 12 the probe's mask decode marks all eight positions for
+       every ``k`` from 8 to 15, so the rows pass and fail as at ``k`` = 8.
+     - medium
+     - The fault is left off the bench's fault list. The upper clamp is
+       covered by the proofs that compare the ``k`` register, the ECO
+       netlist against the patched RTL.
+     - the sign-off command's ``rtl`` and ``equiv`` checks, and
+       ``make keybits-equiv``
+   * - K2
+     - The routing rule contradicted the frozen layers. The wiring of the
+       net of ``k`` bit 2 and of the old nets of bits 0 and 1 is replaced or
+       taken away in full, and freezing V4 and M5 up would fail if release
+       1.3 had routed any of them there.
+     - medium
+     - Only V6 and M7 up, which hold only the grid, are frozen in the
+       partition. The stage first lists the layers of every touched net in
+       release 1.3's database (M1 to M4), routes the changed nets on as few
+       layers as route clean (M2 and M3), lists the masks that changed, and
+       fails when a changed net is left open.
+     - the ``[frozen]`` layers of ``mrtf_lane_keybits``; the stage's
+       ``touched_layers.tsv`` and ``make keybits-masks``
+   * - K3
+     - Spares and tie nets are ``dont_touch``, so the database refuses the
+       edit, and clearing the flag for good would fail the spare check on
+       the tie nets.
+     - low
+     - The stage clears ``dont_touch`` on the used spares and their
+       island's tie nets for the edit only and sets it again afterwards.
+       The spare check reads the list of used spares and holds only the
+       unused ones to the tied-input and open-output rules.
+     - the spare check on the ECO layout (``make keybits-check``) and its
+       self-test, which fails when a used spare is left off the list
+   * - K4
+     - Taking the field as written would change the meaning of 0. A driver
+       written to release 1.3's interface that leaves the field at 0 gets
+       ``k`` = 4 there but would get ``k`` = 1 on release 1.4, which raises
+       false positives at 20,000 keys from about 0.05 to 0.14 with nothing
+       to flag it.
+     - low
+     - 0 keeps its meaning (``k`` = 4), as every value above 8 does, so
+       only 1 to 3 change.
+     - bench ``bits_sweep`` and ``low_bits`` at a field of 0, expecting
+       ``k`` = 4; the fault ``zero_as_one`` (0 taken as 1)

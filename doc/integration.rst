@@ -586,6 +586,166 @@ and changes only metal and via shapes. Its sign-off configuration checks this
 with ``base_layers`` in its ``[frozen]`` table, against release 1.3's final
 database.
 
+Release 1.4: bits per key from 1
+--------------------------------
+
+Release 1.4 is release 1.3 with the ``bits_per_key`` field taken as written
+from 1 to 8. Field 0 stays 4 and every value above 8 stays 8, so only 1, 2
+and 3 change meaning. On a large build side fewer bits per key give fewer
+false positives. From about 25,000 keys ``k`` = 3 beats ``k`` = 4, and at
+45,000 keys ``k`` = 2 is best (see the specification's section "Bits per
+key"). The change is a
+metal-only ECO on release 1.3's final partition, made with four of its spare
+cells, and the top's layout is release 1.3's. The footprint, pins, pin order,
+supply pins, clock tree, scan chains, constraints, budgets, latency and
+throughput are release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - ``bits_per_key`` of 1 to 3
+     - ``k`` = 4
+     - ``k`` = 1 to 3
+   * - Spare cells used
+     - none
+     - 4, in the partition's island 09
+   * - RTL and bench
+     - release 1.2's, in ``build/str8/src/``
+     - the same with the patches of ``eco/keybits/`` applied, in
+       ``build/keybits/src/``
+   * - Layouts
+     - ``build/spare/LEVEL``
+     - ``build/keybits/LEVEL``, the top's being release 1.3's layout
+   * - Sign-off configurations
+     - ``mrtf_lane_spare``, ``mrtf_top_spare``
+     - ``mrtf_lane_keybits``, ``mrtf_top_keybits``
+
+The partition's abstract, as the top reads it, is release 1.3's, which the
+flow checks, but its timing views and GDS are its own. Use release 1.4's
+partition views with release 1.4's top only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make signoff-keybits``
+     - builds release 1.3's databases, makes the clamp from spares in the
+       partition, lists the changed masks, runs the spare check with the list
+       of used spares, the proofs and the bench faults of the change, and
+       signs off both levels
+   * - ``make release-keybits``
+     - the release bars of both configurations, once release 1.4's figures
+       are recorded
+
+Bits per key by release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Use a field of 1 to 3 only on a part known to be release 1.4. Releases 1.0
+to 1.3 take 1 to 3 as 4 and test four positions of each key. A filter built
+with ``k`` = 2 sets only positions 0 and 1 of each key, so such a part also
+tests positions 2 and 3, which the builder never set, and rejects matching
+rows with no error. Fields 0 and 4 to 15 give the same ``k`` on every
+release.
+
+Telling a release 1.4 part
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block has no readable version, but you can tell a release 1.4 part from
+its behaviour. Load a small filter with ``bits_per_key`` = 1 whose one key
+has only its first position set in its block, probe that key, and read
+whether the row passes.
+
+The example uses key value 1 as ``RAW64`` (code 15) on column port 0. Its
+hash (the specification's section "Hash", with ``w0`` = 1 and the other
+words 0) is 0x8835a0db1adb752e. The key's block is therefore 302 (``h[8:0]``),
+with ``a`` = 219 and ``b`` = 27, and its first position, block bit 219, is bit
+27 of slice 3.
+
+1. Send these three packets on the page-statistics port, with
+   ``pstat_last`` on the last beat of each.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Packet
+        - Beat
+        - ``pstat_data``
+      * - configuration
+        - header: type 2, one key position, ``bits_per_key`` = 1, not
+          null-aware, code 15 in position 0, key 0 from port 0
+        - 0x2000000000000f04
+      * -
+        - summary minimum and maximum of position 0
+        - 0x0000000000000001, twice
+      * -
+        - flags, ``has_value`` set
+        - 0x0000000000000001
+      * - load
+        - header, first block 302
+        - 0x300000000000012e
+      * -
+        - slices 0, 1 and 2
+        - 0, three times
+      * -
+        - slice 3, block bit 219 set
+        - 0x0000000008000000
+      * - enable
+        - header
+        - 0x4000000000000000
+
+2. Wait at least 24 cycles after the enable packet's last beat.
+3. On any lane, send one selection beat with ``sel_rows`` = 1,
+   ``sel_mask`` = 1, ``sel_dense`` = 0 and ``sel_first`` = 1, and one beat on
+   column port 0 with data 1 and null 0.
+4. Read ``res_pass`` of the row's result. A release 1.4 part tests position
+   219 alone and passes the row (1). Releases 1.0 to 1.3 take the field as 4,
+   also test positions 246, 17 and 44, which are clear, and reject it (0).
+   The min-max check accepts the key on every release.
+
+Then load the filter that you need, starting with its configuration packet
+as usual.
+
+A release 1.3 driver on release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A driver written for release 1.3 that writes 1 to 3 got ``k`` = 4 there. On
+release 1.4 the probe tests only the first 1 to 3 positions, which raises
+false positives but never loses a row, as long as the builder used the same
+field value, because the builder sets at least the positions that the probe
+tests. If the builder set four positions because the driver took the field
+as 4, every matching row still passes, but a filter built at ``k`` = 4 and
+probed at ``k`` = 2 passes about 0.56 of non-matching rows at 45,000 keys,
+against 0.316 when probed at 4 (0.21 against 0.047 at 20,000 keys). Have
+such a driver write 4.
+
+Spares and masks
+~~~~~~~~~~~~~~~~
+
+The clamp takes ``spare_09_nor0``, ``spare_09_nor1``, ``spare_09_nand0`` and
+``spare_09_aoi0`` of the partition's island 09 (see the specification's
+section "Bits per key from spares"). 401 spares remain in the partition.
+Island 09 keeps 11 of its 15, both spare flops among them, but no free NOR2
+or AOI22, so a later fix near the configuration registers takes those from
+another island. The top's 285 spares are all free.
+
+The masks that change are the partition's V1, M2, V2, M3, V3 and M4. Its cell
+layers, M1, and V4 and M5 up are release 1.3's, and so is the top's own
+layout.
+
+Release 1.4's spare table
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's spare table in the hand-off marks the used spares. The spare
+check writes it from the ECO layout and the stage's list of used spares. It
+has release 1.3's columns and one more, ``use``, which is ``used`` for the
+four spares of the clamp and ``free`` for every other spare. Take the spares of a later fix from those marked ``free``. The
+spare check exempts only the listed spares from the tied-input and
+open-output rules, so a fix that uses more spares adds them to the list.
+
 Kit update
 ----------
 

@@ -249,7 +249,9 @@ Key settings (``KEYS``)
      - used key positions less one (0 for one position, 3 for four)
    * - 5:2
      - ``bits_per_key``
-     - ``k``; values below 4 are taken as 4, above 8 as 8
+     - ``k``. Release 1.4 takes 1 to 8 as written and 0 as 4. Releases
+       1.0 to 1.3 take every value below 4 as 4. Every release takes values
+       above 8 as 8.
    * - 6
      - ``null_aware``
      - the join is null-aware
@@ -271,6 +273,9 @@ type code 14 everywhere (RAW64 in releases 1.0 and 1.1, STRING8 in release
 configuration packet writes every field before the filter can be enabled,
 so the reset types never decide a row. Two positions may name the same
 port. The used ports are those that positions ``0`` to ``key_count`` name.
+A ``bits_per_key`` field of 1 to 3 gives ``k`` = 4 on releases 1.0 to 1.3,
+so write it only to a part known to be release 1.4 (see *Integration
+notes*).
 
 Lane registers on the ``cfg_`` bus
 ----------------------------------

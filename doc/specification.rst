@@ -184,12 +184,146 @@ selects the group (0 or 1) and ``h[7:0]`` is the address in the group's four
 SRAMs. Block bit ``p`` (0 to 255) is bit ``p[5:0]`` of the word at that
 address in SRAM ``4*group + p[7:6]``.
 
-With ``k`` bits per key (4 to 8), ``a = h[23:16]`` and ``b = h[31:24] | 1``,
-the bit positions are ``(a + i*b) mod 256`` for ``i`` from 0 to ``k-1``. As
-``b`` is odd, the ``k`` positions are distinct. The probe hits when every one
-of the ``k`` bits is set in the block. The filter's builder sets the same
-bits for every key of the build side, with the same rules for unused and
-null words.
+With ``k`` bits per key, ``a = h[23:16]`` and ``b = h[31:24] | 1``, the bit
+positions are ``(a + i*b) mod 256`` for ``i`` from 0 to ``k-1``. As ``b`` is
+odd, the ``k`` positions are distinct. The probe hits when every one of the
+``k`` bits is set in the block. The filter's builder sets the same bits for
+every key of the build side, with the same rules for unused and null words.
+``k`` is 4 to 8 in releases 1.0 to 1.3, and release 1.4 takes 1 to 8 (see
+`Bits per key`_).
+
+Bits per key
+~~~~~~~~~~~~
+
+The ``bits_per_key`` field of the ``KEYS`` register (bits 5 to 2) gives
+``k``. The configuration unit clamps the field into the key stage's ``k``
+register (``u_keys.out_bits_per_key``), and every row carries its own ``k``
+down the pipeline to the probe. The probe's mask decode uses position ``i``
+when ``i < k``, so it decodes every value, and only the clamp differs between
+releases. Page pruning does not read ``k``.
+
+.. list-table:: ``k`` by field value and release
+   :header-rows: 1
+
+   * - Field
+     - Releases 1.0 to 1.3
+     - Release 1.4
+   * - 0
+     - 4
+     - 4
+   * - 1 to 3
+     - 4
+     - as written
+   * - 4 to 8
+     - as written
+     - as written
+   * - 9 to 15
+     - 8
+     - 8
+
+The reset value keeps ``k`` = 8. Field 0 stays at 4 in release 1.4, so that
+software which leaves the field at 0 gets the same ``k`` on every release.
+
+A large build side gets fewer false positives with fewer bits per key. The
+classic estimate for ``n`` keys in ``m`` bits is ``(1 - e^(-kn/m))^k``, with
+``m`` = 131,072 for the lane's filter. The blocked filter departs from it a little, and its own rate is derived as
+follows. Each key picks one of the 512 blocks by its hash and sets ``k``
+distinct bits of that block's 256. The number ``j`` of build keys in the
+probed block is binomial, with ``n`` trials of probability 1/512. If each
+key's positions are taken as a uniformly random set of ``k`` bits, a given
+bit of the block is still clear with probability ``(1 - k/256)^j``. A probe
+tests ``k`` distinct bits of its block, and the table below takes them as
+independent:
+
+.. code-block:: text
+
+   FP(n, k) = sum over j of P(j) * (1 - (1 - k/256)^j)^k
+
+The tested bits are not quite independent. The exact rate for random sets of
+``k`` bits, by inclusion and exclusion over the tested bits, lies up to
+0.002 below the table. A simulation of the blocked filter with the probe's
+own positions (random ``a``, random odd ``b``) agreed with the table within
+0.0015 at 45,000 keys for ``k`` = 1 to 4 (800,000 probes over eight builds
+each), and within 0.0025 at every other point from 26,000 keys up (400,000
+probes each). At 20,000 keys it gave up to 0.004 more for ``k`` of 6 to 8.
+
+.. list-table:: False-positive rate of the blocked filter (512 blocks of 256 bits)
+   :header-rows: 1
+
+   * - Keys
+     - k = 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - 20,000
+     - 0.142
+     - 0.070
+     - 0.052
+     - 0.047
+     - 0.048
+     - 0.053
+     - 0.061
+     - 0.072
+   * - 26,000
+     - 0.180
+     - 0.109
+     - 0.093
+     - 0.095
+     - 0.105
+     - 0.123
+     - 0.146
+     - 0.175
+   * - 30,000
+     - 0.205
+     - 0.136
+     - 0.126
+     - 0.134
+     - 0.154
+     - 0.183
+     - 0.219
+     - 0.262
+   * - 45,000
+     - 0.291
+     - 0.248
+     - 0.269
+     - 0.316
+     - 0.377
+     - 0.448
+     - 0.522
+     - 0.595
+   * - 45,000, classic estimate
+     - 0.291
+     - 0.247
+     - 0.266
+     - 0.311
+     - 0.371
+     - 0.441
+     - 0.515
+     - 0.588
+   * - 60,000
+     - 0.367
+     - 0.361
+     - 0.419
+     - 0.500
+     - 0.589
+     - 0.675
+     - 0.751
+     - 0.814
+
+From about 25,000 keys, ``k`` = 3 gives fewer false positives than ``k`` = 4
+(the simulation puts the crossing between 24,000 and 25,000 keys, the classic
+estimate near 26,000). ``k`` = 2 beats ``k`` = 3 from about 36,000 keys, and
+``k`` = 1 beats ``k`` = 2 only from about 63,000. At 45,000 keys ``k`` = 2 is
+best, at 0.248 against 0.316 for ``k`` = 4, the least that releases 1.0 to
+1.3 allow. Below about 20,000 keys the table understates the rate for large
+``k``, because two keys of one block with the same ``b``, a few steps of ``b``
+apart, share most of their positions. At 10,000 keys the simulation gave
+0.0055 to 0.0069 for ``k`` = 4 to 8, against 0.0035 to 0.0059 by the
+formula.
 
 Min-max check
 ~~~~~~~~~~~~~
@@ -989,6 +1123,148 @@ of the hand-off (see *Integration notes*). It fails on any of these:
 * a spare that is not LVT
 * an island that lacks a cell of the table above
 * a register farther than 20 um from every island
+
+Bits per key from spares
+------------------------
+
+Release 1.4 takes the ``bits_per_key`` field from 1 (see `Bits per key`_).
+The change is a metal-only ECO on release 1.3's final partition, built from
+release 1.3's spare cells. Only the clamp between the ``KEYS`` register and
+the ``k`` register changes. The top forwards bits 31 to 0 of the
+configuration header to the lanes as the ``KEYS`` write without clamping
+them, and page pruning does not read ``k``, so the top's layout is release
+1.3's. Hash, bit positions, block layout, summaries, page pruning, latency
+and throughput are release 1.3's.
+
+Clamp
+~~~~~
+
+``f3`` to ``f0`` are the field's bits (``KEYS`` bits 5 to 2), and ``fN`` is
+the ``QN`` output of the register bit that holds field bit ``N``. ``f3`` is
+the output of the inverter that already stands on ``f3N``. The clamp of
+release 1.4 is:
+
+.. code-block:: text
+
+   k0 = !f3 & f0
+   k1 = !f3 & f1
+   k2 = !f3 & (f2 | !(f1 | f0))
+   k3 = f3
+
+``k3`` is the field's bit 3 in both releases and keeps its old driver. The
+other three bits are built from four spares of island 09, the island nearest
+the ``KEYS`` register and the ``k`` register (about 9 um from their centre).
+
+.. list-table:: Spares of the clamp
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Function
+     - Output net
+     - Load
+   * - ``spare_09_nor0``
+     - ``NOR2x1_ASAP7_75t_L``
+     - ``NOR2(f3, f0N)``
+     - ``keybits_k0``
+     - ``k`` bit 0
+   * - ``spare_09_nor1``
+     - ``NOR2x1_ASAP7_75t_L``
+     - ``NOR2(f3, f1N)``
+     - ``keybits_k1``
+     - ``k`` bit 1
+   * - ``spare_09_nand0``
+     - ``NAND2x1_ASAP7_75t_L``
+     - ``NAND2(f1N, f0N)``, which is ``f1 | f0``
+     - ``keybits_low_set``
+     - ``B2`` of the AOI22
+   * - ``spare_09_aoi0``
+     - ``AOI22xp5_ASAP7_75t_L``
+     - ``AOI22(f3, f3, f2N, f1 | f0)`` on ``A1``, ``A2``, ``B1``, ``B2``,
+       which is ``!f3 & (f2 | !(f1 | f0))``
+     - ``keybits_k2``
+     - ``k`` bit 2
+
+The two NOR2 gates of release 1.3 that drove ``k`` bits 0 and 1 keep their
+places and inputs, with their outputs left open. The hold buffer that drove
+``k`` bit 2 keeps its other load, a scan input.
+
+Keybits stage
+~~~~~~~~~~~~~
+
+The stage runs on release 1.3's final partition database. It finds the
+cells of the field and of the ``k`` register by name, takes the island
+nearest their centre, and lists every net that the change touches with its
+layers in release 1.3 (``touched_layers.tsv``). Those nets use M1 to M4.
+Spares and tie nets are ``dont_touch``, and the database refuses to edit
+them, so the stage clears the flag on the four spares and island 09's tie
+nets for the edit only and sets it again afterwards. It writes the list of
+used spares (``used_spares.tsv``) for the spare check.
+
+The changed nets are routed in a separate session in which every other net
+is held as special wiring, as in the spare stage. Each changed layer is a new
+mask, so they are routed on M2 and M3 first, and one layer more at a time up
+to M6 only while the router leaves a fault. Only their wiring is spliced into
+the database, and the stage stops if a changed net is left without wiring.
+
+.. list-table:: The ECO in the partition
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Spares used
+     - 4, all in island 09
+   * - Cells added, removed, moved, resized
+     - none, and the fill is untouched
+   * - Nets rerouted
+     - 11: the four new nets, the four field nets that gain loads, the old
+       net of ``k`` bit 2 and island 09's two tie nets
+   * - Nets removed
+     - 2, the old nets of ``k`` bits 0 and 1
+   * - Layers of the changed wiring
+     - M2 and M3, with the M1 pins reached by V1
+   * - Masks changed
+     - V1, M2, V2, M3, V3 and M4 (V3 and M4 only where the old wiring of
+       three rerouted or removed nets is taken away)
+   * - Masks unchanged
+     - the cell layers, M1, and V4 and M5 up
+   * - Spares left
+     - 401 in the partition (11 of 15 in island 09, both flops among them),
+       all 285 at the top
+
+.. list-table:: Slack at the ``D`` pins of the ``k`` register
+   :header-rows: 1
+
+   * - Pin
+     - Hold at FF, release 1.3
+     - Hold at FF, release 1.4
+   * - ``k`` bit 0
+     - +17.6 ps
+     - +32.2 ps
+   * - ``k`` bit 1
+     - +17.1 ps
+     - +35.1 ps
+   * - ``k`` bit 2
+     - +21.9 ps
+     - +29.1 ps
+
+Hold at FF improves on every new arc, so no spare buffer is needed for hold.
+Setup at SS stays above 530 ps on all three pins.
+
+The sign-off configuration ``mrtf_lane_keybits`` holds ports, pins, pin
+order, outline, placement, the cell layers and the clock tree to release
+1.3's final database, and the layers V6 and M7 to M9, which hold only the
+grid. Its goals allow no added, removed, resized or moved cell and at most
+13 rerouted nets, the change's own count (the 11 above and the 2 removed). ``mrtf_top_keybits`` holds the top's netlist and every one
+of its own layers to release 1.3's, and its goals allow no change. The
+netlists of both levels are checked for equivalence with the patched RTL.
+
+The spare check reads the ECO layout with the stage's list of used spares. It
+keeps ``dont_touch`` on every spare and tie net, the used spares included,
+and holds every unused spare to release 1.3's rules for tied inputs and open
+outputs. It fails on a used spare with an open signal pin or no output on a
+net, and on a listed spare that does not exist. The spare table gains the
+column ``use``, with ``used`` or ``free`` for every spare.
 
 RTL freeze
 ----------
