@@ -1255,9 +1255,15 @@ The sign-off configuration ``mrtf_lane_keybits`` holds ports, pins, pin
 order, outline, placement, the cell layers and the clock tree to release
 1.3's final database, and the layers V6 and M7 to M9, which hold only the
 grid. Its goals allow no added, removed, resized or moved cell and at most
-13 rerouted nets, the change's own count (the 11 above and the 2 removed). ``mrtf_top_keybits`` holds the top's netlist and every one
-of its own layers to release 1.3's, and its goals allow no change. The
-netlists of both levels are checked for equivalence with the patched RTL.
+13 rerouted nets, the change's own count (the 11 above and the 2 removed).
+``mrtf_top_keybits`` holds the top's netlist and every one of its own layers
+to release 1.3's, and its goals allow no change. The top's stage reads
+release 1.3's top database with the partition's new abstract and writes the
+top's DEF and netlist again, and they must equal release 1.3's byte for byte.
+The sign-off command does not compare a layout with a start that is the same
+file, so the top's ``[frozen]`` table and goals stand in the pending list
+with that byte comparison in their place. The netlists of both levels are
+checked for equivalence with the patched RTL.
 
 The spare check reads the ECO layout with the stage's list of used spares. It
 keeps ``dont_touch`` on every spare and tie net, the used spares included,

@@ -21,7 +21,7 @@ KEYBITS_LAYERS := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6
 .PHONY: keybits-base keybits-ref keybits-lane keybits-lane-gds keybits-masks keybits-lane-views keybits-top-views \
 	keybits-top keybits-top-gds keybits keybits-endpoints keybits-check keybits-check-selftest \
 	keybits-lane-signoff keybits-top-signoff signoff-keybits release-keybits keybits-picture keybits-paths \
-	keybits-before-lane keybits-before-top keybits-masks-selftest keybits-splice-test
+	keybits-before-lane keybits-before-top keybits-masks-selftest keybits-splice-test keybits-top-selftest
 
 # release 1.3's layouts, views and reference netlists
 keybits-base: spare str8-ref
@@ -120,8 +120,23 @@ keybits-top-views: keybits-lane-views
 		|| { echo "keybits-top-views: the partition's abstract changed with the clamp"; exit 1; }
 
 keybits-top: keybits-top-views
-	cp $(addprefix $(KEYBITS_TOP_FROM),.odb .def .v) $(KEYBITS_TOP_DIR)/
+	$(STAGE) $(KEYBITS_STAMPS)/top "flow/keybits/top.tcl flow/top/settings.tcl $(KEYBITS_TOP_DIR)/views/mrtf_lane.lef $(KEYBITS_TOP_FROM).odb" \
+		"KEYBITS_TOP_FROM=$(KEYBITS_TOP_FROM) TOP_BUILD_DIR=$(KEYBITS_TOP_DIR) $(KEYBITS_ENV) $(PNR_ECO) flow/keybits/top.tcl \
+		> $(KEYBITS_TOP_DIR)/top.log 2>&1"
 	cmp $(KEYBITS_TOP_DIR)/mrtf_top.def $(KEYBITS_TOP_FROM).def
+	cmp $(KEYBITS_TOP_DIR)/mrtf_top.v $(KEYBITS_TOP_FROM).v
+	@echo "keybits: the top's DEF and netlist are release 1.3's byte for byte"
+
+# the top's byte comparison on a bad input: a copy with one wire segment moved by one unit must differ
+keybits-top-selftest: keybits-top
+	mkdir -p $(KEYBITS_ROOT)/top_selftest
+	sed -E '0,/\+ ROUTED (M[0-9]) \( ([0-9]+)0 /s//+ ROUTED \1 ( \21 /' \
+		$(KEYBITS_TOP_DIR)/mrtf_top.def > $(KEYBITS_ROOT)/top_selftest/moved_wire.def
+	@if cmp -s $(KEYBITS_ROOT)/top_selftest/moved_wire.def $(KEYBITS_TOP_FROM).def; then \
+		echo "keybits top self-test: FAIL the comparison took a copy with a moved wire"; exit 1; \
+	else \
+		echo "keybits top self-test: PASS the comparison fails on a copy with a moved wire ($$(cmp $(KEYBITS_ROOT)/top_selftest/moved_wire.def $(KEYBITS_TOP_FROM).def | head -n 1))"; \
+	fi
 
 keybits-top-gds: keybits-top keybits-lane-gds
 	$(STAGE) $(KEYBITS_STAMPS)/top_gds "flow/top/gds.py $(KEYBITS_TOP_DIR)/mrtf_top.def $(KEYBITS_TOP_DIR)/views/mrtf_lane.lef $(KEYBITS_LANE_DIR)/mrtf_lane.gds" \

@@ -29,7 +29,7 @@ step() {
         echo "FAIL $name ($(( $(date +%s) - start )) s)" | tee "$results/$name.result"
     fi
     grep -h -e '^SIGNOFF\|passed, \|^check.*FAIL\|^flat .*FAIL\|^banned cells: .*total\|^kit.*FAIL\|^keybits faults:' \
-        -e '^spare check: PASS\|^spare check: FAIL\|^keybits: \|^mask diff: .*changed\|^keybits-equiv\|^keybits check\|^keybits masks\|^keybits splice cases\|^Ran [0-9]* test' \
+        -e '^spare check: PASS\|^spare check: FAIL\|^keybits: \|^mask diff: .*changed\|^keybits-equiv\|^keybits check\|^keybits masks\|^keybits top self\|^keybits: the top\|^keybits splice cases\|^Ran [0-9]* test' \
         "$results/$name.log" | tail -8
 }
 
@@ -59,6 +59,7 @@ step faults make keybits-faults
 step splice_test make keybits-splice-test
 step keybits make keybits
 step masks_selftest make keybits-masks-selftest
+step top_selftest make keybits-top-selftest
 step endpoints make keybits-endpoints
 step spare_check make keybits-check
 step spare_check_selftest make keybits-check-selftest
