@@ -241,3 +241,23 @@ named in its record.
      - 0 judged at every level
      - as run 15
      - `release 1.1 on 1.3 <021-release-1.1-on-1.3.rst>`_
+   * - 22
+     - both
+     - release 1.4's make signoff-keybits from a clean checkout: the bits-per-key clamp from spares on release 1.3's final partition; the top's frozen check refused (its layout is its start)
+     - +14.4 (partition), +13.2 (top) (sign-off, SS)
+     - 0
+     - +9.2, +8.8 (FF)
+     - 0
+     - 0 judged at every level
+     - 3,590 (partition), 2,217 (top)
+     - `keybits first run <022-keybits-first-run.rst>`_
+   * - 23
+     - both
+     - release 1.4's make signoff-keybits from a clean checkout, the top's frozen items pending as a tool limit
+     - +14.4 (partition), +13.2 (top) (sign-off, SS)
+     - 0
+     - +9.2, +8.8 (FF)
+     - 0
+     - 0 judged at every level
+     - 3,590 (partition), 2,217 (top)
+     - `bits per key <023-bits-per-key.rst>`_

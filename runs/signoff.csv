@@ -53,6 +53,24 @@ mrtf_lane_eco,setup_slack_ns,0.042343
 mrtf_lane_eco,synth_cells,19698
 mrtf_lane_eco,timed_endpoints,19842
 mrtf_lane_eco,wire_length_um,192427
+mrtf_lane_keybits,bench_cycles,1925
+mrtf_lane_keybits,bench_lane_rows_per_cycle,1
+mrtf_lane_keybits,bench_load_group0_rows_per_cycle,0.797
+mrtf_lane_keybits,bench_load_rows_per_cycle,0.984
+mrtf_lane_keybits,bench_page_latency_cycles,4
+mrtf_lane_keybits,bench_row_latency_cycles,8
+mrtf_lane_keybits,cell_area_um2,3590.3
+mrtf_lane_keybits,core_area_um2,11734.9
+mrtf_lane_keybits,die_area_um2,11736.6
+mrtf_lane_keybits,excepted_endpoints,0
+mrtf_lane_keybits,exceptions,2
+mrtf_lane_keybits,hold_slack_ns,0.009161
+mrtf_lane_keybits,period_ns,0.8333
+mrtf_lane_keybits,power_mw,33.206
+mrtf_lane_keybits,setup_slack_ns,0.014398
+mrtf_lane_keybits,synth_cells,20100
+mrtf_lane_keybits,timed_endpoints,19842
+mrtf_lane_keybits,wire_length_um,195650
 mrtf_lane_spare,bench_cycles,1925
 mrtf_lane_spare,bench_lane_rows_per_cycle,1
 mrtf_lane_spare,bench_load_group0_rows_per_cycle,0.797
@@ -146,6 +164,25 @@ mrtf_top_eco,setup_slack_ns,0.055449
 mrtf_top_eco,synth_cells,5503
 mrtf_top_eco,timed_endpoints,14860
 mrtf_top_eco,wire_length_um,365800
+mrtf_top_keybits,bench_cycles,1925
+mrtf_top_keybits,bench_lane_rows_per_cycle,1
+mrtf_top_keybits,bench_load_group0_rows_per_cycle,0.797
+mrtf_top_keybits,bench_load_rows_per_cycle,0.984
+mrtf_top_keybits,bench_page_latency_cycles,4
+mrtf_top_keybits,bench_row_latency_cycles,8
+mrtf_top_keybits,cell_area_um2,2216.8
+mrtf_top_keybits,core_area_um2,144189
+mrtf_top_keybits,die_area_um2,144342
+mrtf_top_keybits,excepted_endpoints,4
+mrtf_top_keybits,exceptions,8
+mrtf_top_keybits,hold_slack_ns,0.008814
+mrtf_top_keybits,max_delays_ns,0.5
+mrtf_top_keybits,period_ns,0.8333
+mrtf_top_keybits,power_mw,272.762
+mrtf_top_keybits,setup_slack_ns,0.013154
+mrtf_top_keybits,synth_cells,5960
+mrtf_top_keybits,timed_endpoints,14860
+mrtf_top_keybits,wire_length_um,376994
 mrtf_top_spare,bench_cycles,1925
 mrtf_top_spare,bench_lane_rows_per_cycle,1
 mrtf_top_spare,bench_load_group0_rows_per_cycle,0.797

@@ -6,9 +6,12 @@ cycle, builds a composite key of up to four columns, and passes or rejects the
 row by a blocked Bloom filter and a min-max range check. The top also prunes
 whole pages from their statistics before they are decoded. It is built in
 ASAP7 as one partition, `mrtf_lane` with eight 256x64 SRAMs, placed eight
-times under the top `mrtf_top`, in four releases with the same footprint
+times under the top `mrtf_top`, in five releases with the same footprint
 and pins:
 
+- release 1.4, release 1.3 with the `bits_per_key` field taken as written
+  from 1 to 8 (values 1 to 3 gave 4 before), made by a metal-only ECO with
+  four of release 1.3's spare cells in the partition;
 - release 1.3, release 1.2 with islands of spare cells at both levels for
   metal-only fixes, made by an ECO on release 1.2's routed layouts;
 - release 1.2, the 1.2 GHz grade with the `STRING8` key type (code 14), made
@@ -18,19 +21,90 @@ and pins:
 - release 1.0, the 1.066 GHz grade (937.5 ps, for LPDDR5X-8533), built on the
   installed kit and moved to the updated kit by an ECO.
 
-**Release 1.3** is commit `e7ca5b4`, and its figures are those of run 19,
-one `make signoff-spare` from a clean checkout of commit `21a83f7` (55
-minutes): `SIGNOFF PASS` for `mrtf_lane_spare` and `mrtf_top_spare`, every
-own check passing, the spare check included, the stage's goals met, and `make
-release-spare` passing the release bars on both. `make handoff-spare` in the
-same checkout wrote both levels' views (14 parts each passing) with their
-spare tables. Release 1.2's target (`make signoff-str8`, run 20)
-and release 1.1's (`make signoff-1200`, run 21), each from a clean checkout
-of commit `e7ca5b4`, still give `SIGNOFF PASS` with their recorded figures
-and every own check passing. Release 1.0's target has not yet been run on
-the release 1.3 commit (see Status). **Release 1.2** is commit
-`ebfb57e` (run 17), release 1.1 is commit `e753f2f` (run 15), and release
-1.0 is commit `1b473e7` (runs 11 and 12). Nothing stands in the pending list.
+**Release 1.4** is commit `895fc32`, and its figures are those of run 23,
+one `make signoff-keybits` from a clean checkout of it (70 minutes):
+`SIGNOFF PASS` for `mrtf_lane_keybits`, and `SIGNOFF OPEN` for
+`mrtf_top_keybits`, whose only failed items are its `[frozen]` table and
+goals. The top's layout is release 1.3's byte for byte, and the sign-off
+command refuses to compare a layout with itself, so both items stand in
+[signoff/pending](signoff/pending) with a `tool:` reason and the stage's byte
+comparison of the top's DEF and netlist in their place (run 22 found it).
+Every own check passes, the stage's goals are met (no cell added, removed,
+resized or moved, 13 nets rerouted), and six masks change (V1, M2, V2, M3,
+V3, M4). Releases 1.0 to 1.3's targets have not yet been recorded on commit
+`895fc32` (see Status). **Release 1.3** is commit `e7ca5b4` (run 19),
+release 1.2 is commit `ebfb57e` (run 17), release 1.1 is commit `e753f2f`
+(run 15), and release 1.0 is commit `1b473e7` (runs 11 and 12).
+
+![Release 1.4's change in the partition: the whole placed layout with its eight SRAMs, the spares in magenta, and the change outlined in yellow below SRAM 1](doc/images/mrtf_lane_keybits.png)
+
+*Release 1.4's partition from run 23 (commit `895fc32`), drawn by
+`flow/keybits/picture.tcl` (`make keybits-picture`): standard cells dark,
+free sites black, the SRAMs green, the unused spares in magenta and the
+change outlined in yellow. The close-up below shows the eight registers of
+the `KEYS` field and the `k` register outlined in yellow, the four used
+spares of island 09 in red and the 11 changed nets in green.*
+
+![Close-up of release 1.4's change: the KEYS field and k registers outlined, the four used spares and the changed nets](doc/images/mrtf_lane_keybits_zoom.png)
+
+## Targets and results of release 1.4
+
+Release 1.4 changes the clamp between the `KEYS` register's `bits_per_key`
+field and the key stage's `k` register, so that 1 to 8 are taken as written
+and 0 and 9 to 15 keep their meaning (4 and 8). At 45,000 keys a filter then
+passes 0.248 of non-matching rows at `k` = 2 against 0.316 at `k` = 4 (see
+the specification's bits per key). The clamp is rebuilt from four spares of
+island 09 (two NOR2, a NAND2 and an AOI22) on release 1.3's final partition,
+with every cell and fill cell in its place. The stage
+([flow/keybits](flow/keybits)) lists the touched nets' layers first, routes
+the 11 changed nets on M2 and M3 with every other net held as special wiring,
+splices only their wiring back, and compares both GDS files layer by layer.
+The release 1.4 figures come from run 23 in [runs/](runs/), and the release
+1.3 figures from run 19, which run 23 reproduced where it read them again
+(`--only slack` and flat timing on release 1.3's layouts). Slack is at SS
+(setup) and FF (hold) with 5% on-chip variation, in both modes.
+
+| Target | Limit | Partition, 1.3 | Partition, 1.4 | Top, 1.3 | Top, 1.4 |
+|---|---|---|---|---|---|
+| `bits_per_key` 0, 1 to 3, 4 to 8, 9 to 15 | | k = 4, 4, as written, 8 | k = 4, as written, as written, 8 | | |
+| Clock period | 0.834 ns | 833.3 ps | 833.3 ps | 833.3 ps | 833.3 ps |
+| Setup slack, both modes | 0 | +14.4 ps | +14.4 ps | +13.2 ps | +13.2 ps |
+| Hold slack, both modes | 0 | +9.2 ps | +9.2 ps | +8.8 ps | +8.8 ps |
+| Flat timing, func SS setup / FF hold | 0 | | | +7.8 / +8.8 ps | +8.8 / +8.8 ps |
+| Worst paths against release 1.3 | within 3 ps | | +0.0 to -0.1 ps | | +0.0 ps; flat +1.0 ps |
+| Changed endpoints (`k` bits 0 to 2), hold at FF | | +17.1 to +21.9 ps | +29.1 to +35.1 ps | | |
+| Static IR drop, worst rail | 1.0% / 2.0% | 0.64% | 0.64% | 1.72% | 1.72% |
+| Router markers, DRC markers judged | 0 | 0, 0 | 0, 0 (the changed wiring inside judged windows) | 0, 0 | 0, 0 |
+| LVS, routing, grid, placement, macros | pass | pass | pass | pass | pass |
+| Crossings, structure, gate-level bench | pass | pass | pass | pass | pass |
+| Equivalence with the patched RTL (`rtl`, `equiv`, `make keybits-equiv`) | pass | pass | pass | pass | pass |
+| Release 1.3's partition netlist against release 1.4's RTL | not equivalent | | not equivalent (`res_pass`) | | |
+| Ports, pins, pin order, outline, placement, `base_layers`, clock tree; layers | unchanged | | unchanged; V6, M7 to M9 unchanged | | byte for byte release 1.3's DEF and netlist (own check; the command's `[frozen]` is a `tool:` row) |
+| Cells added, removed, resized, moved | 0 | | 0, 0, 0, 0 | | 0 (own check) |
+| Nets rerouted | 13 / 0 | | 13 | | 0 (own check) |
+| Masks changed | as few as route | | V1, M2, V2, M3, V3, M4 | | none of the top's own |
+| Spares used, left | | 0, 405 | 4, 401 | 0, 285 | 0, 285 |
+| Spare check (unused spares tied, every spare and tie net `dont_touch`) | every one | 405 | 405, 4 used | 285 | 285 |
+| Bench: new runs, the change's faults caught | | | `low_bits`, `bits_sweep`; 4 of 4 | | |
+| Clock slew at TT, skew | 60 ps slew | 28.2 ps, 25.0 ps | 28.2 ps, 25.0 ps | 30.5 ps, 17.3 ps | 30.5 ps, 17.3 ps |
+| Outline (die area goal) | 11,737 / 144,500 um2 | 11,737 um2 | 11,737 um2 | 144,342 um2 | 144,342 um2 |
+| Utilization, routed | | 59.8% | 59.8% | | |
+| Channels between partitions | at most 12 um | | | 11.984 um, 11.904 um | unchanged |
+| SLVT share (taps left out) | at most 35% | 13.2% | 13.2% | 21.0% | 21.0% |
+| Banned instances (xp33, SLVT flops) | 0 | 0 | 0 | 0 | 0 |
+| Scan chains, four-state reset check | 68 chains | 8 chains, spares off them | 8 chains, spares off them | 68 chains, 19 outputs | 68 chains, 19 outputs |
+| Rows per cycle, slowest lane | at least 0.99 | | | 1.000 | 1.000 |
+| Row latency, page decision latency | at most 14, 6 cycles | | | 8, 4 | 8, 4 |
+| Mutants caught, all and control; coverage | 85%, 70%; lines and branches | 30/30, 20/20; 100% | 30/30, 20/20; 100% | 29/30, 20/20; 100% | 29/30, 20/20; 100% |
+| Power at the workload | | 33.2 mW | 33.2 mW | 272.8 mW | 272.8 mW |
+
+The flat setup slack rose by 1.0 ps on the same worst path. Its delays are
+unchanged; the budgets' reference register, the one nearest the mean clock
+arrival of all 38,974 registers, is another one after the change, with
+1.03 ps less late arrival (traced in run 23's record, which also traces run
+17's 0.7 ps to the same mechanism).
+
+## Targets and results of release 1.3
 
 ![Release 1.3's spare islands in the partition: the whole placed layout with its eight SRAMs, the pin strips hatched and the 27 islands outlined and numbered](doc/images/mrtf_lane_spare.png)
 
@@ -40,8 +114,6 @@ their pin strips hatched, and each island's spares in magenta with its outline
 and number. Islands 12, 16, 19, 23 and 24 stand in the channels between the
 SRAM columns. The top's 19 islands are in
 [doc/images/mrtf_top_spare.png](doc/images/mrtf_top_spare.png).*
-
-## Targets and results of release 1.3
 
 Release 1.3 adds islands of 15 LVT spare cells (two inverters and two buffers
 of drive 4, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, two `SDFHx1`
@@ -95,9 +167,10 @@ another one after the spares, with 0.6 ps less late arrival (traced in run
 ## Time of each target
 
 Each target rebuilds what it signs off from a clean checkout. The times are
-those of the named runs at `THREADS=8`, each alone on the machine; `make
-signoff` runs all four in turn (about four and a half hours), so a session
-can plan one target or several.
+those of the named runs at `THREADS=8`, each alone on the machine but run
+23, which shared it with run 24 for its last 45 minutes; `make signoff` runs
+all five in turn (about five and a half hours), so a session can plan one
+target or several.
 
 | Target | Release | Time | Run |
 |---|---|---|---|
@@ -105,6 +178,7 @@ can plan one target or several.
 | `make signoff-1200` | 1.1 | 57 minutes | 21 |
 | `make signoff-str8` | 1.2 | 59 minutes | 20 |
 | `make signoff-spare` | 1.3 | 55 minutes | 19 |
+| `make signoff-keybits` | 1.4 | 70 minutes | 23 |
 | `make release-str8`, `make release-spare` | 1.2, 1.3 | 39 minutes, 29 minutes | 17, 19 |
 
 ## Targets and results of release 1.2
@@ -221,6 +295,28 @@ on-chip variation, in both modes.
 
 Closed:
 
+- Release 1.4, bits per key from 1 by a metal-only ECO: the specification's
+  bits per key by release with the blocked filter's false-positive figures
+  and the clamp from spares, the interface's field by release, the
+  integration notes' release 1.4 section (using `k` below 4, telling a
+  release 1.4 part by a test filter, a release 1.3 driver on release 1.4,
+  the spares used and left, the masks), the design review's K1 to K4; the
+  RTL, model, case and bench patches with two new runs, each of the change's
+  four faults caught and the new runs failing on release 1.3's logic; the
+  keybits stage on release 1.3's final partition (four spares of island 09,
+  no cell added, moved, resized or removed, 13 nets rerouted on M2 and M3,
+  six masks changed, hold at the changed endpoints +29.1 ps or more at FF);
+  `SIGNOFF PASS` for `mrtf_lane_keybits` with every own check passing, the
+  spare check with the list of used spares, the proofs of both levels'
+  netlists against the patched RTL and of release 1.3's partition netlist as
+  different, and the worst paths within 3 ps of release 1.3's (run 23).
+  The hand-off gains release 1.4's views and spare tables, and CI runs the
+  patched model, both keybits configurations' lock, design and bench parts,
+  the change's faults and the splice cases.
+- The floorplan check's spare-flop rule has a check (`spare_flops`) and
+  three bad-input cases of its own in the self-test that CI runs.
+- Run 17's untraced 0.7 ps of flat setup is traced to the input budgets'
+  reference register and two small coupling changes (run 23's record).
 - Release 1.3, spare cells for metal-only fixes: the specification's spare
   cells (mix, count, placement rule, flop clocking), the integration notes
   (the spare table, using a spare in a fix, what a metal-only fix must
@@ -276,24 +372,36 @@ Closed:
   unchanged (run 11).
 - The hand-off views of both levels before and after the ECO
   (`make handoff`), described in the integration notes.
-- [signoff/pending](signoff/pending) is empty.
+- [signoff/pending](signoff/pending) holds only the two `tool:` rows of
+  `mrtf_top_keybits` (see below); every other configuration has no open item.
 
 Open, and what the figures rest on:
 
-- Release 1.0's target (`make signoff-1066`, about 90 minutes) has not yet
-  been run from a clean checkout of the release 1.3 commit, nor recorded on
-  the release 1.2 commit; it is left to a session of its own. Release 1.3
-  adds only its own files and two rules to the scan and floorplan checks that
-  apply to spare flops alone, and releases 1.1 and 1.2's targets passed on
-  it with their recorded figures (runs 20 and 21).
+- `mrtf_top_keybits` is `SIGNOFF OPEN`: the top's layout is release 1.3's
+  byte for byte, and the sign-off command refuses a `[frozen]` start that is
+  the final layout itself, so the top's `[frozen]` table and goals are not
+  judged by it. Both stand in [signoff/pending](signoff/pending) with a
+  `tool:` reason; the keybits stage writes the top's DEF and netlist from
+  release 1.3's database with the new partition abstract and compares them
+  with release 1.3's byte for byte, and `make keybits-top-selftest` shows that
+  comparison failing on a copy with one wire moved. For the same reason
+  `make release-keybits` fails the top's release bars on those two rows only.
+- Releases 1.0 to 1.3's targets have not yet been recorded from a clean
+  checkout of the release 1.4 commit. Release
+  1.4 adds its own files, a `use` column to the spare check's table that
+  appears only with a list of used spares, and the `spare_flops` check to the
+  floorplan check, which passes on release 1.3's layouts.
+- Release 1.0's target has never been recorded on the release 1.2 or 1.3
+  commits.
 - The spare islands' coverage rests on the 20 um rule from each island's
   centre; the worst registers lie at 19.88 um (partition) and 19.58 um (top).
   The spare table's ungated leaf nets at the top are traced through the clock
   mux, which the check takes as a plain cell.
-- The floorplan check's spare-flop rule has no bad-input case of its own; the
-  scan trace's like rule is shown failing by `make selftest-own`.
-- The sign-off command's mutant draw put no mutant on the changed lines;
-  the nine faults of `scripts/str8_mutants.sh` stand in for them.
+- The sign-off command's mutant draw put no mutant on release 1.2's changed
+  lines, nor on release 1.4's clamp (run 23); the nine faults of
+  `scripts/str8_mutants.sh` and the four of `scripts/keybits_faults.sh` stand
+  in for them. The fault "above 8 not lowered" gives the same mask at the
+  ports and is left to the register-level proofs (design review K1).
 - After the ECO, 63 of the partition's 256 key registers and 15 of the
   top's 64 broadcast registers have under 40 ps of setup slack (worst 25.0
   and 24.2 ps, against 56.7 and 104.4 ps in release 1.1). Each level's worst
@@ -345,16 +453,19 @@ folder `build/` may be a link to a cache folder.
 | `make kit`, `make kit-test` | the updated kit in `build/kit`, and its check against the installed kit |
 | `make lane-eco`, `make top-eco` | the kit update ECO on each level's routed database |
 | `make lane-eco-signoff`, `make top-eco-signoff` | the whole sign-off run of each level after the ECO |
-| `make handoff` | the hand-off views of both levels: release 1.0 before and after the ECO, the 1.2 GHz grade, release 1.2, and release 1.3 with its spare tables, in `build/handoff` |
+| `make handoff` | the hand-off views of both levels: release 1.0 before and after the ECO, the 1.2 GHz grade, release 1.2, and releases 1.3 and 1.4 with their spare tables, in `build/handoff` |
 | `make signoff-1066` | release 1.0: both levels to GDS before and after the ECO, the four sign-off runs and every own check |
 | `make signoff-1200` | the 1.2 GHz grade: release 1.0's start databases, both levels to GDS on the updated kit, the two sign-off runs and every own check |
 | `make signoff-str8` | release 1.2: release 1.1's databases, the ECO of both levels, its proofs, the two sign-off runs and every own check |
 | `make signoff-spare` | release 1.3: release 1.2's databases, the spare stage of both levels, the spare check, the proofs, the two sign-off runs, every own check and the table of worst paths before and after |
-| `make signoff` | all four of the above, one after the other (`SIGNOFF_FLAGS=--record` records their figures) |
-| `make release-1066`, `make release-1200`, `make release-str8`, `make release-spare`, `make release` | the release bars of each release, or all, once their figures are recorded |
+| `make signoff-keybits` | release 1.4: release 1.3's databases, the keybits stage (the clamp from spares), its mask comparison, changed endpoints and spare check, the bench faults of the change, the proofs, the two sign-off runs, every own check and the table of worst paths before and after |
+| `make signoff` | all five of the above, one after the other (`SIGNOFF_FLAGS=--record` records their figures) |
+| `make release-1066`, `make release-1200`, `make release-str8`, `make release-spare`, `make release-keybits`, `make release` | the release bars of each release, or all, once their figures are recorded |
 | `make str8-src`, `make str8-model`, `make str8-bench` | release 1.2's patched copy with its cases, its model tests, and its bench checks |
 | `make str8-eco`, `make str8-equiv`, `make str8-endpoints`, `make str8-pictures` | release 1.2's ECO to GDS, its proofs, the slack at the changed registers, and its pictures |
 | `make spare`, `make spare-check`, `make spare-equiv`, `make spare-paths`, `make spare-pictures` | release 1.3's spare stage to GDS, its spare check, proofs, table of worst paths and pictures |
+| `make keybits-src`, `make keybits-model`, `make keybits-bench`, `make keybits-faults` | release 1.4's patched copy with its cases, its model tests, its bench checks and the change's faults |
+| `make keybits`, `make keybits-check`, `make keybits-equiv`, `make keybits-endpoints`, `make keybits-paths`, `make keybits-picture` | release 1.4's stage to GDS with its mask comparison, the spare check with the used spares, proofs, changed endpoints, table of worst paths and picture |
 | `make GRADE=1200 TARGET` | any build or check target above on the 1.2 GHz grade, in `build/g1200` |
 
 Each layout stage saves a database and is skipped when the content of its
@@ -368,8 +479,8 @@ inputs has not changed.
 | `rtl/`, `sim/` | RTL of both levels; the project's model of the SRAM |
 | `model/`, `tests/cases/`, `tb/` | reference model, generated cases, testbench |
 | `constraints/` | SDC by level and mode; `constraints/1200/` for the 1.2 GHz grade |
-| `flow/` | layout, ECO and hand-off scripts of both levels; `flow/str8/` for release 1.2's ECO, `flow/spare/` for release 1.3's spare stage |
-| `eco/` | release 1.2's patches to the RTL, model, case generator and bench |
+| `flow/` | layout, ECO and hand-off scripts of both levels; `flow/str8/` for release 1.2's ECO, `flow/spare/` for release 1.3's spare stage, `flow/keybits/` for release 1.4's |
+| `eco/` | the patches to the RTL, model, case generator and bench: `eco/str8/` for release 1.2, `eco/keybits/` for release 1.4 on top of them |
 | `tools/` | tool commands, synthesis scripts and tool notes |
 | `signoff/`, `designs/` | sign-off configurations, limits and design descriptions |
 | `scripts/`, `mk/` | the project's own checks, the kit update and build helpers |
