@@ -47,7 +47,21 @@ check on the new layouts, and the table of worst paths before and after:
 
 The top's verdict is ``SIGNOFF OPEN``: its only failed items are the two
 rows of ``signoff/pending`` (see run 22 and below). The figures were recorded
-into ``runs/signoff.csv`` by this run.
+into ``runs/signoff.csv`` by this run and committed with this record.
+``make release-keybits THREADS=8`` then ran the release bars in the same
+checkout (37 minutes). The partition passes them, and the top fails them
+only on its two pending rows, since the release bars allow no open item:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mrtf_lane_keybits: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   ERROR frozen       0 of 1 items passed, 31 s
+           error run: frozen.start is the final layout itself [open: tool: release 1.4 changes only the partition, ...]
+   ERROR goals        4 of 9 items passed, 0 s
+           error cells_added: this run measured no figure cells_added; ... [open: tool: the goals' figures ...]
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL mrtf_top_keybits (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
 
 The change
 ----------

@@ -31,7 +31,9 @@ command refuses to compare a layout with itself, so both items stand in
 comparison of the top's DEF and netlist in their place (run 22 found it).
 Every own check passes, the stage's goals are met (no cell added, removed,
 resized or moved, 13 nets rerouted), and six masks change (V1, M2, V2, M3,
-V3, M4). Releases 1.0 to 1.3's targets have not yet been recorded on commit
+V3, M4). `make release-keybits` in the same checkout passes the partition's
+release bars (the record check included) and fails the top's on those two
+rows only. Releases 1.0 to 1.3's targets have not yet been recorded on commit
 `895fc32` (see Status). **Release 1.3** is commit `e7ca5b4` (run 19),
 release 1.2 is commit `ebfb57e` (run 17), release 1.1 is commit `e753f2f`
 (run 15), and release 1.0 is commit `1b473e7` (runs 11 and 12).
@@ -167,10 +169,11 @@ another one after the spares, with 0.6 ps less late arrival (traced in run
 ## Time of each target
 
 Each target rebuilds what it signs off from a clean checkout. The times are
-those of the named runs at `THREADS=8`, each alone on the machine but run
-23, which shared it with run 24 for its last 45 minutes; `make signoff` runs
-all five in turn (about five and a half hours), so a session can plan one
-target or several.
+those of the named runs at `THREADS=8`, each alone on the machine except
+release 1.4's: run 23 shared it with run 24 for its last 45 minutes, and its
+release bars with runs 24 and 25 and a CI run. `make signoff` runs all five
+in turn (about five and a half hours), so a session can plan one target or
+several.
 
 | Target | Release | Time | Run |
 |---|---|---|---|
@@ -179,7 +182,7 @@ target or several.
 | `make signoff-str8` | 1.2 | 59 minutes | 20 |
 | `make signoff-spare` | 1.3 | 55 minutes | 19 |
 | `make signoff-keybits` | 1.4 | 70 minutes | 23 |
-| `make release-str8`, `make release-spare` | 1.2, 1.3 | 39 minutes, 29 minutes | 17, 19 |
+| `make release-str8`, `make release-spare`, `make release-keybits` | 1.2, 1.3, 1.4 | 39 minutes, 29 minutes, 37 minutes | 17, 19, 23 |
 
 ## Targets and results of release 1.2
 
