@@ -261,3 +261,13 @@ named in its record.
      - 0 judged at every level
      - 3,590 (partition), 2,217 (top)
      - `bits per key <023-bits-per-key.rst>`_
+   * - 24
+     - both
+     - release 1.0's make signoff-1066 from a clean checkout of the release 1.4 commit
+     - +42.3 (partition), +55.4 (top) after the ECO (sign-off, SS)
+     - 0
+     - +11.2, +6.4 (FF)
+     - 0
+     - 0 judged at every level
+     - as run 12
+     - `release 1.0 on 1.4 <024-release-1.0-on-1.4.rst>`_

@@ -33,8 +33,10 @@ Every own check passes, the stage's goals are met (no cell added, removed,
 resized or moved, 13 nets rerouted), and six masks change (V1, M2, V2, M3,
 V3, M4). `make release-keybits` in the same checkout passes the partition's
 release bars (the record check included) and fails the top's on those two
-rows only. Releases 1.0 to 1.3's targets have not yet been recorded on commit
-`895fc32` (see Status). **Release 1.3** is commit `e7ca5b4` (run 19),
+rows only. Release 1.0's target (`make signoff-1066`, run 24), from a clean
+checkout of commit `895fc32`, still gives `SIGNOFF PASS` for its four
+configurations with its recorded figures and every own check passing;
+releases 1.1 to 1.3's targets have not yet been recorded on it (see Status). **Release 1.3** is commit `e7ca5b4` (run 19),
 release 1.2 is commit `ebfb57e` (run 17), release 1.1 is commit `e753f2f`
 (run 15), and release 1.0 is commit `1b473e7` (runs 11 and 12).
 
@@ -389,13 +391,13 @@ Open, and what the figures rest on:
   with release 1.3's byte for byte, and `make keybits-top-selftest` shows that
   comparison failing on a copy with one wire moved. For the same reason
   `make release-keybits` fails the top's release bars on those two rows only.
-- Releases 1.0 to 1.3's targets have not yet been recorded from a clean
-  checkout of the release 1.4 commit. Release
+- Releases 1.1 to 1.3's targets have not yet been recorded from a clean
+  checkout of the release 1.4 commit; release 1.0's passed on it (run 24). Release
   1.4 adds its own files, a `use` column to the spare check's table that
   appears only with a list of used spares, and the `spare_flops` check to the
   floorplan check, which passes on release 1.3's layouts.
-- Release 1.0's target has never been recorded on the release 1.2 or 1.3
-  commits.
+- Release 1.0's target was not recorded on the release 1.2 or 1.3 commits;
+  it passed on release 1.1's (run 16) and release 1.4's (run 24).
 - The spare islands' coverage rests on the 20 um rule from each island's
   centre; the worst registers lie at 19.88 um (partition) and 19.58 um (top).
   The spare table's ungated leaf nets at the top are traced through the clock
