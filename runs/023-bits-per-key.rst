@@ -63,6 +63,12 @@ only on its two pending rows, since the release bars allow no open item:
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF FAIL mrtf_top_keybits (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
 
+``make handoff-keybits THREADS=4`` in the same checkout then wrote both
+levels' release 1.4 views (14 of 14 parts passing at each level) and their
+spare tables. The partition's table marks ``spare_09_nor0``,
+``spare_09_nor1``, ``spare_09_nand0`` and ``spare_09_aoi0`` as ``used`` and
+the other 401 as ``free``.
+
 The change
 ----------
 

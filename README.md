@@ -33,7 +33,9 @@ Every own check passes, the stage's goals are met (no cell added, removed,
 resized or moved, 13 nets rerouted), and six masks change (V1, M2, V2, M3,
 V3, M4). `make release-keybits` in the same checkout passes the partition's
 release bars (the record check included) and fails the top's on those two
-rows only. Release 1.0's target (`make signoff-1066`, run 24), from a clean
+rows only. `make handoff-keybits` there wrote both levels' views (14 parts
+each passing) with their spare tables, the four used spares marked. Release
+1.0's target (`make signoff-1066`, run 24), from a clean
 checkout of commit `895fc32`, still gives `SIGNOFF PASS` for its four
 configurations with its recorded figures and every own check passing;
 releases 1.1 to 1.3's targets have not yet been recorded on it (see Status). **Release 1.3** is commit `e7ca5b4` (run 19),
