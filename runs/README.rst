@@ -271,3 +271,23 @@ named in its record.
      - 0 judged at every level
      - as run 12
      - `release 1.0 on 1.4 <024-release-1.0-on-1.4.rst>`_
+   * - 25
+     - both
+     - release 1.1's make signoff-1200 from a clean checkout of the release 1.4 commit
+     - +13.2 (partition), +11.0 (top) (sign-off, SS)
+     - 0
+     - +9.6, +8.9 (FF)
+     - 0
+     - 0 judged at every level
+     - as run 15
+     - `release 1.1 on 1.4 <025-release-1.1-on-1.4.rst>`_
+   * - 26
+     - both
+     - release 1.2's make signoff-str8 from a clean checkout of the release 1.4 commit
+     - +14.4 (partition), +13.2 (top) (sign-off, SS)
+     - 0
+     - +9.1, +8.8 (FF)
+     - 0
+     - 0 judged at every level
+     - as run 17
+     - `release 1.2 on 1.4 <026-release-1.2-on-1.4.rst>`_

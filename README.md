@@ -34,11 +34,12 @@ resized or moved, 13 nets rerouted), and six masks change (V1, M2, V2, M3,
 V3, M4). `make release-keybits` in the same checkout passes the partition's
 release bars (the record check included) and fails the top's on those two
 rows only. `make handoff-keybits` there wrote both levels' views (14 parts
-each passing) with their spare tables, the four used spares marked. Release
-1.0's target (`make signoff-1066`, run 24), from a clean
-checkout of commit `895fc32`, still gives `SIGNOFF PASS` for its four
-configurations with its recorded figures and every own check passing;
-releases 1.1 to 1.3's targets have not yet been recorded on it (see Status). **Release 1.3** is commit `e7ca5b4` (run 19),
+each passing) with their spare tables, the four used spares marked. Releases
+1.0, 1.1 and 1.2's targets (`make signoff-1066`, `make signoff-1200` and
+`make signoff-str8`, runs 24 to 26), each from a clean checkout of commit
+`895fc32`, still give `SIGNOFF PASS` with their recorded figures and every
+own check passing; release 1.3's target has not yet been recorded on it (see
+Status). **Release 1.3** is commit `e7ca5b4` (run 19),
 release 1.2 is commit `ebfb57e` (run 17), release 1.1 is commit `e753f2f`
 (run 15), and release 1.0 is commit `1b473e7` (runs 11 and 12).
 
@@ -393,8 +394,11 @@ Open, and what the figures rest on:
   with release 1.3's byte for byte, and `make keybits-top-selftest` shows that
   comparison failing on a copy with one wire moved. For the same reason
   `make release-keybits` fails the top's release bars on those two rows only.
-- Releases 1.1 to 1.3's targets have not yet been recorded from a clean
-  checkout of the release 1.4 commit; release 1.0's passed on it (run 24). Release
+- Release 1.3's target (`make signoff-spare`, about an hour) has not yet
+  been recorded from a clean checkout of the release 1.4 commit; releases
+  1.0, 1.1 and 1.2's passed on it (runs 24 to 26). Run 23 itself rebuilt
+  release 1.3's layouts with release 1.3's stage and read their slack and
+  flat timing again, with release 1.3's figures. Release
   1.4 adds its own files, a `use` column to the spare check's table that
   appears only with a list of used spares, and the `spare_flops` check to the
   floorplan check, which passes on release 1.3's layouts.
