@@ -21,7 +21,7 @@ EQUIV        = eqcheck
 VIEWER       = openroad
 
 LANE_BUILD   = $(BUILD_ROOT)/flow/mrtf_lane
-LANE_RTL     = rtl/mrtf_lane.v rtl/lane_config.v rtl/lane_ingress.v rtl/lane_align.v \
+LANE_RTL     ?= rtl/mrtf_lane.v rtl/lane_config.v rtl/lane_ingress.v rtl/lane_align.v \
                rtl/lane_keys.v rtl/key_normalize.v rtl/lane_hash.v rtl/lane_minmax.v \
                rtl/lane_bloom.v rtl/lane_result.v rtl/skid_buffer.v rtl/bloom_sram.v rtl/clock_gate.v
 
