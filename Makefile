@@ -65,8 +65,8 @@ lane-place: lane-synth
 # partition: clock tree, routing and final database, one stage a target
 lane-cts: lane-place
 	mkdir -p $(LANE_BUILD)/6_cts
-	$(STAGE) $(STAMPS)/lane_6_cts "$(LANE_FLOW_SCRIPTS) tools/router_hooks.tcl flow/lane_cts.tcl $(LANE_BUILD)/5_place/5_place.odb" \
-		"$(PNR_BACK) flow/lane_cts.tcl > $(LANE_BUILD)/6_cts/6_cts.log 2>&1"
+	$(STAGE) $(STAMPS)/lane_6_cts "$(LANE_FLOW_SCRIPTS) tools/router_hooks.tcl $(LANE_CTS) $(LANE_BUILD)/5_place/5_place.odb" \
+		"$(PNR_BACK) $(LANE_CTS) > $(LANE_BUILD)/6_cts/6_cts.log 2>&1"
 
 lane-route: lane-cts
 	mkdir -p $(LANE_BUILD)/7_route
@@ -329,3 +329,5 @@ include mk/str8.mk
 include mk/spare.mk
 include mk/keybits_bench.mk
 include mk/keybits.mk
+include mk/lp.mk
+include mk/lp_bench.mk

@@ -18,9 +18,25 @@ GRADE_NAME   := _1200
 PLATFORM_DIR := build/kit
 # release 1.0's partition outline (113.2 x 103.68 um), which its floorplan derives from its own netlist
 export LANE_CORE_HEIGHT := 103.68
+else ifeq ($(GRADE),lp)
+# release 1.5, the low-power version of the 1.2 GHz grade: release 1.4's RTL with the low-power patch,
+# built from synthesis on the updated kit with the grade's constraints, in release 1.4's outline
+BUILD_ROOT   := build/lp
+SDC_DIR      := constraints/1200
+GRADE_NAME   := _lp
+PLATFORM_DIR := build/kit
+export LANE_CORE_HEIGHT := 103.68
+LANE_RTL     := $(addprefix build/lp/src/rtl/,mrtf_lane.v lane_config.v lane_ingress.v lane_align.v lane_keys.v \
+                key_normalize.v lane_hash.v lane_minmax.v lane_bloom.v lane_result.v skid_buffer.v bloom_sram.v \
+                clock_gate.v sram_clock_gate.v)
+# the release's own clock tree step, which keeps each SRAM behind its gate
+LANE_CTS     := flow/lp/cts.tcl
 else
-$(error GRADE is empty for release 1.0 or 1200 for the 1.2 GHz grade, not '$(GRADE)')
+$(error GRADE is empty for release 1.0, 1200 for the 1.2 GHz grade or lp for release 1.5, not '$(GRADE)')
 endif
+
+# the clock tree step of the partition, chosen by release
+LANE_CTS     ?= flow/lane_cts.tcl
 
 # sign-off configurations and layout pictures of the grade
 CONFIG_LANE  := mrtf_lane$(GRADE_NAME)
@@ -30,6 +46,9 @@ CONFIG_TOP   := mrtf_top$(GRADE_NAME)
 ifeq ($(GRADE),1200)
 GRADE_INPUTS := mk/grade.mk scripts/kit_update.py $(PLATFORM_DIR)/banned_cells.txt
 lane-synth top-synth: kit
+else ifeq ($(GRADE),lp)
+GRADE_INPUTS := mk/grade.mk scripts/kit_update.py $(PLATFORM_DIR)/banned_cells.txt
+lane-synth: kit lp-src
 else
 GRADE_INPUTS :=
 endif

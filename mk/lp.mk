@@ -1,0 +1,120 @@
+# Release 1.5: the low-power version of the 1.2 GHz grade, with gated SRAM clocks
+# Included at the end of the Makefile, after mk/keybits.mk, whose release 1.4 databases it compares with.
+# The partition is built from synthesis by the Makefile's own stages with GRADE=lp (mk/grade.mk), which
+# take release 1.5's patched RTL and its clock tree step. Releases 1.0 to 1.4 stay as they are.
+
+LP_ROOT   := build/lp
+LP_SRC    := $(LP_ROOT)/src
+LP_STAMPS := $(LP_ROOT)/stamps
+LP_MAKE    = $(MAKE) --no-print-directory GRADE=lp
+
+.PHONY: lp-src
+
+# release 1.4's patched copy with the low-power patch on top
+LP_SOURCES = scripts/lp_source.sh scripts/keybits_source.sh scripts/str8_source.sh \
+	$(sort $(wildcard eco/str8/*.patch eco/keybits/*.patch eco/lp/*.patch rtl/*.v tb/*.sv model/*.py sim/*.v))
+lp-src:
+	mkdir -p $(LP_ROOT)
+	$(STAGE) $(LP_STAMPS)/src "$(LP_SOURCES)" "scripts/lp_source.sh > $(LP_ROOT)/src.log 2>&1"
+
+LP_LANE_BUILD := $(LP_ROOT)/flow/mrtf_lane
+LP_LANE_FINAL := $(LP_LANE_BUILD)/8_final/8_final.odb
+LP_LANE_DIR   := $(LP_ROOT)/spare/mrtf_lane
+LP_TOP_DIR    := $(LP_ROOT)/mrtf_top
+# release 1.4's final layouts, which release 1.5 replaces in the same footprint
+LP_BASE_LANE  := $(KEYBITS_LANE_DIR)/mrtf_lane
+LP_BASE_TOP   := $(KEYBITS_TOP_DIR)/mrtf_top
+
+.PHONY: lp-lane-final lp-lane lp-lane-gds lp-lane-views lp-top-views lp-top lp-top-gds lp lp-check \
+	lp-lane-signoff lp-top-signoff lp-drop signoff-lp release-lp
+
+# partition: synthesis to the final database by the Makefile's stages
+lp-lane-final: lp-src kit
+	$(LP_MAKE) lane-final
+
+# partition: spare islands by release 1.3's stage, one step a database
+LP_SPARE_COMMON = flow/spare/level.tcl flow/eco_procs.tcl tools/router_hooks.tcl \
+	$(STR8_SDC_DIR)/mrtf_lane_func.sdc $(STR8_SDC_DIR)/mrtf_lane_shift.sdc flow/lane_setup.tcl
+lp-lane: lp-lane-final
+	mkdir -p $(LP_LANE_DIR)
+	$(STAGE) $(LP_STAMPS)/lane_islands "$(LP_SPARE_COMMON) flow/spare/islands.tcl flow/spare/plan.py $(LP_LANE_FINAL)" \
+		"SPARE_LEVEL=lane SPARE_DIR=$(LP_LANE_DIR) SPARE_FROM=$(LP_LANE_FINAL) $(SPARE_ENV) $(PNR_ECO) flow/spare/islands.tcl \
+		> $(LP_LANE_DIR)/islands.log 2>&1"
+	$(STAGE) $(LP_STAMPS)/lane_tie_route "$(LP_SPARE_COMMON) flow/spare/tie_route.tcl $(LP_LANE_DIR)/1_spares.def" \
+		"SPARE_LEVEL=lane SPARE_DIR=$(LP_LANE_DIR) $(SPARE_ENV) $(PNR_ECO) flow/spare/tie_route.tcl > $(LP_LANE_DIR)/tie_route.log 2>&1"
+	$(STAGE) $(LP_STAMPS)/lane_splice "flow/spare/splice_def.py $(LP_LANE_DIR)/1_spares.def $(LP_LANE_DIR)/2_tie_route.def" \
+		"python3 flow/spare/splice_def.py $(LP_LANE_DIR)/1_spares.def $(LP_LANE_DIR)/2_tie_route.def $(LP_LANE_DIR)/3_splice.def \
+		> $(LP_LANE_DIR)/splice.log 2>&1"
+	$(STAGE) $(LP_STAMPS)/lane_final "$(LP_SPARE_COMMON) flow/spare/final.tcl $(LP_LANE_DIR)/3_splice.def" \
+		"SPARE_LEVEL=lane SPARE_DIR=$(LP_LANE_DIR) $(SPARE_ENV) $(PNR_ECO) flow/spare/final.tcl > $(LP_LANE_DIR)/final.log 2>&1"
+	grep -h '^spare:\|^eco:' $(LP_LANE_DIR)/islands.log $(LP_LANE_DIR)/tie_route.log $(LP_LANE_DIR)/splice.log $(LP_LANE_DIR)/final.log
+	test -f $(LP_LANE_DIR)/tie_route_check.rpt && ! grep -h "violation type" $(LP_LANE_DIR)/tie_route_check.rpt
+
+lp-lane-gds: lp-lane
+	$(STAGE) $(LP_STAMPS)/lane_gds "flow/lane_gds.py $(LP_LANE_DIR)/mrtf_lane.def" \
+		"$(GDS_TOOL) -zz -rd def_file=$(LP_LANE_DIR)/mrtf_lane.def -rd gds_file=$(LP_LANE_DIR)/mrtf_lane.gds \
+		-rd platform_dir=$(INSTALLED_PLATFORM) -r flow/lane_gds.py > $(LP_LANE_DIR)/gds.log 2>&1"
+
+# partition views, one corner a session
+lp-lane-views: lp-lane
+	mkdir -p $(LP_LANE_DIR)/views
+	@for corner in SS TT FF; do \
+		$(STAGE) $(LP_STAMPS)/lane_view_$$corner "flow/lane_eco_views.tcl $(STR8_SDC_DIR)/mrtf_lane_func.sdc $(LP_LANE_DIR)/mrtf_lane.odb" \
+			"CORNER=$$corner $(ECO_ENV) ECO_SDC_DIR=$(STR8_SDC_DIR) ECO_DIR=$(LP_LANE_DIR) $(PNR_ECO) flow/lane_eco_views.tcl \
+			> $(LP_LANE_DIR)/views/$$corner.log 2>&1" || exit 1; \
+	done
+
+# top: release 1.4's layout with release 1.5's partition views, whose abstract must be the one it holds
+lp-top-views: lp-lane-views
+	mkdir -p $(LP_TOP_DIR)/views
+	cp $(addprefix $(LP_LANE_DIR)/views/mrtf_lane,_SS.lib _TT.lib _FF.lib) $(LP_TOP_DIR)/views/
+	flow/top/clip_abstract.py $(LP_LANE_DIR)/views/mrtf_lane.lef $(LP_TOP_DIR)/views/mrtf_lane.lef
+	cmp $(LP_TOP_DIR)/views/mrtf_lane.lef $(STR8_TOP_LEF) \
+		|| { echo "lp-top-views: release 1.5's abstract differs from the one that the top holds"; exit 1; }
+
+lp-top: lp-top-views keybits-top
+	$(STAGE) $(LP_STAMPS)/top "flow/keybits/top.tcl flow/top/settings.tcl $(LP_TOP_DIR)/views/mrtf_lane.lef $(LP_BASE_TOP).odb" \
+		"KEYBITS_TOP_FROM=$(LP_BASE_TOP) TOP_BUILD_DIR=$(LP_TOP_DIR) $(KEYBITS_ENV) $(PNR_ECO) flow/keybits/top.tcl \
+		> $(LP_TOP_DIR)/top.log 2>&1"
+	cmp $(LP_TOP_DIR)/mrtf_top.def $(LP_BASE_TOP).def
+	cmp $(LP_TOP_DIR)/mrtf_top.v $(LP_BASE_TOP).v
+	@echo "lp: the top's DEF and netlist are release 1.4's byte for byte"
+
+lp-top-gds: lp-top lp-lane-gds
+	$(STAGE) $(LP_STAMPS)/top_gds "flow/top/gds.py $(LP_TOP_DIR)/mrtf_top.def $(LP_TOP_DIR)/views/mrtf_lane.lef $(LP_LANE_DIR)/mrtf_lane.gds" \
+		"$(GDS_TOOL) -zz -rd def_file=$(LP_TOP_DIR)/mrtf_top.def -rd gds_file=$(LP_TOP_DIR)/mrtf_top.gds \
+		-rd lane_lef=$(LP_TOP_DIR)/views/mrtf_lane.lef -rd lane_gds=$(LP_LANE_DIR)/mrtf_lane.gds \
+		-rd platform_dir=$(INSTALLED_PLATFORM) -r flow/top/gds.py > $(LP_TOP_DIR)/gds.log 2>&1"
+
+lp: lp-lane-gds lp-top-gds
+
+# the registers' mean latency and the SRAM clock pins at every corner, release 1.4 against release 1.5
+LP_CLOCK_DIR := $(LP_ROOT)/clock
+lp-clock-report: lp-lane keybits-lane
+	mkdir -p $(LP_CLOCK_DIR)
+	@for corner in SS TT FF; do \
+		for release in r14 r15; do \
+			database=$$([ $$release = r14 ] && echo $(LP_BASE_LANE).odb || echo $(LP_LANE_DIR)/mrtf_lane.odb); \
+			$(STAGE) $(LP_STAMPS)/clock_$${release}_$$corner "flow/lp/clock_report.tcl $(STR8_SDC_DIR)/mrtf_lane_func.sdc $$database" \
+				"CORNER=$$corner CLOCK_REPORT_DB=$$database CLOCK_REPORT_OUT=$(LP_CLOCK_DIR)/$${release}_$$corner.tsv \
+				$(ECO_ENV) SDC_DIR=$(STR8_SDC_DIR) $(PNR_ECO) flow/lp/clock_report.tcl > $(LP_CLOCK_DIR)/$${release}_$$corner.log 2>&1" \
+				|| exit 1; \
+		done; \
+	done
+	python3 scripts/lp_clock_table.py $(LP_CLOCK_DIR) --out $(LP_CLOCK_DIR)/table.md
+
+# the table on a bad input: release 1.5's SS mean latency moved by 3 ps must fail
+lp-clock-report-selftest: lp-clock-report
+	rm -rf $(LP_CLOCK_DIR)/selftest
+	mkdir -p $(LP_CLOCK_DIR)/selftest
+	cp $(LP_CLOCK_DIR)/r1[45]_*.tsv $(LP_CLOCK_DIR)/selftest/
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$2 == "registers" { $$4 = sprintf("%.2f", $$4 + 3.0) } { print }' \
+		$(LP_CLOCK_DIR)/r15_SS.tsv > $(LP_CLOCK_DIR)/selftest/r15_SS.tsv
+	@if python3 scripts/lp_clock_table.py $(LP_CLOCK_DIR)/selftest --out $(LP_CLOCK_DIR)/selftest/table.md \
+		> $(LP_CLOCK_DIR)/selftest/run.log 2>&1; then \
+		echo "lp clock report self-test: FAIL the table passed a 3 ps shift"; exit 1; \
+	elif grep -q '^clock table: FAIL SS mean latency moved' $(LP_CLOCK_DIR)/selftest/run.log; then \
+		echo "lp clock report self-test: PASS $$(grep '^clock table: FAIL' $(LP_CLOCK_DIR)/selftest/run.log)"; \
+	else \
+		echo "lp clock report self-test: FAIL the table stopped for another reason"; cat $(LP_CLOCK_DIR)/selftest/run.log; exit 1; \
+	fi
