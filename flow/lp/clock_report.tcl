@@ -1,7 +1,8 @@
 # Partition clock report, one corner a session
 
 # The registers' mean latency and each SRAM clock pin's slew and arrival, from the final database with
-# extracted wires, in the sign-off way of one corner loaded. Rows go to CLOCK_REPORT_OUT.
+# extracted wires, in the sign-off way of one corner loaded, with the clock port driven as in the block.
+# Rows go to CLOCK_REPORT_OUT.
 set platform_dir $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
 set database $::env(CLOCK_REPORT_DB)
@@ -34,6 +35,11 @@ extract_for_timing $platform_dir/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $sdc_dir/mrtf_lane_func.sdc
 set_propagated_clock [all_clocks]
+
+# drive the clock port as the top's trunk does
+# The constraints' weak driver makes a large root look slower than it is in the block, and flat timing
+# reads the lanes' latency behind the top's BUFx12f trunk.
+set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports clk]
 extract_for_timing $platform_dir/rcx_patterns.rules
 
 # write the registers' latency

@@ -179,30 +179,18 @@ report_stage tree
 
 # match release 1.4's mean latency
 # Flat timing counts the port budgets from the mean clock arrival of all registers, nearly all of them in
-# the lanes, so the registers' mean latency must stay within 2 ps of release 1.4's. Release 1.4's tree gave
-# 235.2 ps at SS and 138.8 ps at FF at this step. A buffer between the port and the root delays every
-# register alike, so it is picked by the arrival at the root's input alone.
-set target {slow 235.2 fast 138.8}
+# the lanes, so the registers' mean latency must stay within 2 ps of release 1.4's. It is measured with the
+# clock port driven as the top's trunk drives it (BUFx12f), since the constraints' weak driver makes a
+# large root look slower than it is in the block. Release 1.4's tree gives 224.6 ps at SS and 133.9 ps at
+# FF so at this step. A buffer between the port and the root delays every register alike.
+set target {slow 224.6 fast 133.9}
+set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports clk]
 proc mean_latency {} {
     set means {}
     dict for {corner pins} [::clock_arrival::sinks core_clk] {
         dict set means $corner [::clock_arrival::mean $pins]
     }
     return $means
-}
-proc root_arrival {pin} {
-    set arrivals {}
-    foreach corner {slow fast} {
-        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-        set head "(core_clk ^) r "
-        set at [string first $head $text]
-        if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-            puts "cts: FAIL no $corner arrival read at $pin"
-            exit 1
-        }
-        dict set arrivals $corner [expr {($early + $late) / 2}]
-    }
-    return $arrivals
 }
 set port_net [$block findNet clk]
 set root_term ""
@@ -212,44 +200,72 @@ if {[llength $root_term] != 1} {
     exit 1
 }
 set root [$root_term getInst]
-set root_pin [get_pins [$root getName]/A]
 set built [mean_latency]
-set before [root_arrival $root_pin]
 puts [format "cts: tree latency mean %.1f ps at SS and %.1f ps at FF, release 1.4's %.1f and %.1f" \
     [dict get $built slow] [dict get $built fast] [dict get $target slow] [dict get $target fast]]
-set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] clkbuf_root_delay]
-set pad_net [odb::dbNet_create $block clknet_root_delay]
-$pad_net setSigType CLOCK
-$root_term disconnect
-[$pad findITerm A] connect $port_net
-[$pad findITerm Y] connect $pad_net
-$root_term connect $pad_net
 lassign [$root getLocation] root_x root_y
-$pad setLocation [expr {$root_x - round(1.0 * $dbu)}] $root_y
-$pad setPlacementStatus PLACED
-set best ""
-foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f} {
-    $pad swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-    estimate_parasitics -placement
-    set after [root_arrival $root_pin]
-    set miss 0.0
-    foreach corner {slow fast} {
-        set mean [expr {[dict get $built $corner] + [dict get $after $corner] - [dict get $before $corner]}]
-        set miss [expr {max($miss, abs($mean - [dict get $target $corner]))}]
+proc delay_root {sizes} {
+    global block port_net root_term root_x root_y dbu
+    $root_term disconnect
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_root_delay* [$inst getName]]} { odb::dbInst_destroy $inst }
     }
-    puts [format "cts: root delay %s gives %.1f ps at most from release 1.4's mean" $size $miss]
-    if {$best eq "" || $miss < $best_miss} {
-        set best $size
-        set best_miss $miss
+    foreach net [$block getNets] {
+        if {[string match clknet_root_delay* [$net getName]]} { odb::dbNet_destroy $net }
+    }
+    set from $port_net
+    set index 0
+    foreach size $sizes {
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster ${size}_ASAP7_75t_L] clkbuf_root_delay_$index]
+        set net [odb::dbNet_create $block clknet_root_delay_$index]
+        $net setSigType CLOCK
+        [$pad findITerm A] connect $from
+        [$pad findITerm Y] connect $net
+        $pad setLocation [expr {$root_x - round(($index + 1) * 1.0 * $dbu)}] $root_y
+        $pad setPlacementStatus PLACED
+        set from $net
+        incr index
+    }
+    $root_term connect $from
+}
+set best {}
+set best_miss 0.0
+foreach corner {slow fast} {
+    set best_miss [expr {max($best_miss, abs([dict get $built $corner] - [dict get $target $corner]))}]
+}
+# A smaller root adds a few ps, and a buffer ahead of it about 16 ps at SS, so both are tried.
+set root_master [[$root getMaster] getName]
+set best_root $root_master
+foreach size {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3} {
+    $root swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    foreach chain {{} BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f} {
+        delay_root $chain
+        estimate_parasitics -placement
+        set means [mean_latency]
+        set miss 0.0
+        foreach corner {slow fast} {
+            set miss [expr {max($miss, abs([dict get $means $corner] - [dict get $target $corner]))}]
+        }
+        puts [format "cts: root %s, delay %s: %+.1f ps at SS, %+.1f ps at FF" $size \
+            [expr {[llength $chain] ? $chain : "none"}] \
+            [expr {[dict get $means slow] - [dict get $target slow]}] [expr {[dict get $means fast] - [dict get $target fast]}]]
+        if {$miss < $best_miss} {
+            set best $chain
+            set best_root $size
+            set best_miss $miss
+        }
     }
 }
-$pad swapMaster [[ord::get_db] findMaster ${best}_ASAP7_75t_L]
+$root swapMaster [[ord::get_db] findMaster ${best_root}_ASAP7_75t_L]
+delay_root $best
 detailed_placement
 estimate_parasitics -placement
 set padded [mean_latency]
-puts [format "cts: root delay %s, latency mean %.1f ps at SS (%+.1f) and %.1f ps at FF (%+.1f)" $best \
+puts [format "cts: root %s, delay %s, latency mean %.1f ps at SS (%+.1f) and %.1f ps at FF (%+.1f)" $best_root \
+    [expr {[llength $best] ? $best : "none"}] \
     [dict get $padded slow] [expr {[dict get $padded slow] - [dict get $target slow]}] \
     [dict get $padded fast] [expr {[dict get $padded fast] - [dict get $target fast]}]]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 report_stage padded
 
 # repair setup and hold
