@@ -15,11 +15,14 @@ work=${LP_FAULTS:-build/lp/faults}
 : "${KIT:?KIT must name the platform folder}"
 
 # name, file, original text, faulty text
-# Fields are split at '|', so only the faulty text, which is last, may hold one.
+# Fields are split at '|', so only the faulty text, which is last, may hold one. position7_at_k7 is the
+# sign-off command's surviving mutant of the slice decode: position 7 counted at k = 7 reads a slice that
+# no position needs, which changes no output, so only the clock bench can catch it.
 faults=(
     "slice_plus_one|rtl/lane_bloom.v|<< position[7:6]);|<< (position[7:6] + 2'd1));"
     "group_inverted|rtl/lane_bloom.v|sram_enable[3:0] <= ({4{probe_valid & ~probe_block[8]}} & slice_read)|sram_enable[3:0] <= ({probe_valid & ~probe_block[8], probe_valid & ~probe_block[8], probe_valid & probe_block[8], probe_valid & ~probe_block[8]} & slice_read)"
     "write_read_slices|rtl/lane_bloom.v|{4{write0}};|({4{write0}} & slice_read);"
+    "position7_at_k7|rtl/lane_bloom.v|wire       used = INDEX < probe_bits_per_key;|wire       used = (INDEX == 4'd7) ? (4'd6 < probe_bits_per_key) : (INDEX < probe_bits_per_key);"
 )
 unchanged="unchanged|rtl/lane_bloom.v|// Find the slices that hold the row's positions|// Find the slices that hold the row's positions (unchanged)"
 
