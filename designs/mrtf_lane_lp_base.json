@@ -1,0 +1,86 @@
+{
+  "top": "mrtf_lane",
+  "files": [
+    "build/keybits/src/rtl/mrtf_lane.v",
+    "build/keybits/src/rtl/lane_config.v",
+    "build/keybits/src/rtl/lane_ingress.v",
+    "build/keybits/src/rtl/lane_align.v",
+    "build/keybits/src/rtl/lane_keys.v",
+    "build/keybits/src/rtl/key_normalize.v",
+    "build/keybits/src/rtl/lane_hash.v",
+    "build/keybits/src/rtl/lane_minmax.v",
+    "build/keybits/src/rtl/lane_bloom.v",
+    "build/keybits/src/rtl/lane_result.v",
+    "build/keybits/src/rtl/skid_buffer.v",
+    "build/keybits/src/rtl/bloom_sram.v",
+    "build/keybits/src/rtl/clock_gate.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.834
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mrtf_tb",
+    "files": [
+      "build/keybits/src/rtl/mrtf_top.v",
+      "build/keybits/src/rtl/top_clocking.v",
+      "build/keybits/src/rtl/reset_sync.v",
+      "build/keybits/src/rtl/clock_mux.v",
+      "build/keybits/src/rtl/top_pstat.v",
+      "build/keybits/src/rtl/top_config.v",
+      "build/keybits/src/rtl/top_broadcast.v",
+      "build/keybits/src/rtl/top_prune.v",
+      "build/keybits/src/tb/mrtf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/keybits/src/tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane7",
+    "plusargs": [
+      "+test=workload +seed=1 +cases=build/keybits/src/tests/cases/",
+      "+test=stall +seed=2 +cases=build/keybits/src/tests/cases/",
+      "+test=loads +seed=3 +cases=build/keybits/src/tests/cases/",
+      "+test=pages +seed=4 +cases=build/keybits/src/tests/cases/",
+      "+test=prune,string_pages +seed=5 +cases=build/keybits/src/tests/cases/",
+      "+test=nulls +seed=6 +cases=build/keybits/src/tests/cases/",
+      "+test=keys,strings,low_bits +seed=7 +cases=build/keybits/src/tests/cases/",
+      "+test=reset +seed=8 +cases=build/keybits/src/tests/cases/",
+      "+test=reset_sweep +seed=9 +cases=build/keybits/src/tests/cases/",
+      "+test=valid +seed=10 +cases=build/keybits/src/tests/cases/",
+      "+test=empty +seed=11 +cases=build/keybits/src/tests/cases/",
+      "+test=random,bits_sweep +seed=12 +cases=build/keybits/src/tests/cases/"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/keybits/src/model/mrtf_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "tools/tools.mk",
+    "sdc": [
+      "constraints/1200/mrtf_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
