@@ -1,4 +1,4 @@
-# Hand-off views of both levels: release 1.0 before and after the kit update ECO, and releases 1.1 to 1.4
+# Hand-off views of both levels: release 1.0 before and after the kit update ECO, and releases 1.1 to 1.5
 # Included at the end of the Makefile, after tools/tools.mk, tools/top.mk and mk/eco.mk.
 
 include tools/handoff.mk
@@ -52,6 +52,14 @@ HANDOFF_KEYBITS_LANE_GDS ?= build/keybits/mrtf_lane/mrtf_lane.gds
 HANDOFF_KEYBITS_TOP      ?= build/keybits/mrtf_top/mrtf_top
 HANDOFF_KEYBITS_TOP_GDS  ?= build/keybits/mrtf_top/mrtf_top.gds
 
+# release 1.5: the partition built anew with its spare islands, release 1.4's top with its GDS merged in
+HANDOFF_LP_KIT      ?= build/kit
+HANDOFF_LP_SDC_DIR  ?= constraints/1200
+HANDOFF_LP_LANE     ?= build/lp/spare/mrtf_lane/mrtf_lane
+HANDOFF_LP_LANE_GDS ?= build/lp/spare/mrtf_lane/mrtf_lane.gds
+HANDOFF_LP_TOP      ?= build/lp/mrtf_top/mrtf_top
+HANDOFF_LP_TOP_GDS  ?= build/lp/mrtf_top/mrtf_top.gds
+
 # $(call HANDOFF_LEVEL,PHASE,DESIGN,DATABASE WITHOUT .odb,GDS,KIT[,CONSTRAINT FOLDER])
 # The top is timed with the partition views of the same phase.
 HANDOFF_LEVEL = HANDOFF_DB=$(3).odb HANDOFF_DEF=$(3).def HANDOFF_GDS=$(4) HANDOFF_KIT=$(5) \
@@ -62,9 +70,10 @@ HANDOFF_LEVEL = HANDOFF_DB=$(3).odb HANDOFF_DEF=$(3).def HANDOFF_GDS=$(4) HANDOF
 .PHONY: handoff handoff-pre handoff-post handoff-pre-lane handoff-pre-top handoff-post-lane handoff-post-top \
 	handoff-1200 handoff-1200-lane handoff-1200-top handoff-str8 handoff-str8-lane handoff-str8-top \
 	handoff-spare handoff-spare-lane handoff-spare-top handoff-keybits handoff-keybits-lane handoff-keybits-top \
+	handoff-lp handoff-lp-lane handoff-lp-top \
 	handoff-selftest
 
-handoff: handoff-pre handoff-post handoff-1200 handoff-str8 handoff-spare handoff-keybits
+handoff: handoff-pre handoff-post handoff-1200 handoff-str8 handoff-spare handoff-keybits handoff-lp
 
 handoff-pre: handoff-pre-top
 
@@ -122,6 +131,17 @@ handoff-keybits-lane: keybits-lane-gds keybits-check
 handoff-keybits-top: handoff-keybits-lane keybits-top-gds
 	$(call HANDOFF_LEVEL,keybits,mrtf_top,$(HANDOFF_KEYBITS_TOP),$(HANDOFF_KEYBITS_TOP_GDS),$(HANDOFF_KEYBITS_KIT),$(HANDOFF_KEYBITS_SDC_DIR))
 	cp $(HANDOFF_KEYBITS_TOP)_spares.tsv $(HANDOFF_OUT)/keybits/mrtf_top/mrtf_top_spares.tsv
+
+# release 1.5's spare tables come from the spare check of both levels
+handoff-lp: handoff-lp-top
+
+handoff-lp-lane: lp-lane-gds lp-check
+	$(call HANDOFF_LEVEL,lp,mrtf_lane,$(HANDOFF_LP_LANE),$(HANDOFF_LP_LANE_GDS),$(HANDOFF_LP_KIT),$(HANDOFF_LP_SDC_DIR))
+	cp $(HANDOFF_LP_LANE)_spares.tsv $(HANDOFF_OUT)/lp/mrtf_lane/mrtf_lane_spares.tsv
+
+handoff-lp-top: handoff-lp-lane lp-top-gds
+	$(call HANDOFF_LEVEL,lp,mrtf_top,$(HANDOFF_LP_TOP),$(HANDOFF_LP_TOP_GDS),$(HANDOFF_LP_KIT),$(HANDOFF_LP_SDC_DIR))
+	cp $(HANDOFF_LP_TOP)_spares.tsv $(HANDOFF_OUT)/lp/mrtf_top/mrtf_top_spares.tsv
 
 # the constraints check on bad inputs, written from the partition's hand-off before the ECO
 handoff-selftest:

@@ -118,3 +118,57 @@ lp-clock-report-selftest: lp-clock-report
 	else \
 		echo "lp clock report self-test: FAIL the table stopped for another reason"; cat $(LP_CLOCK_DIR)/selftest/run.log; exit 1; \
 	fi
+
+# the spare check on both levels, and on bad copies of the partition's
+lp-check: lp-lane lp-top
+	$(call SPARE_CHECK,lane,$(LP_LANE_DIR),mrtf_lane) 2>&1 | tee $(LP_LANE_DIR)/spare_check.log | grep '^spare check:'; \
+		[ $${PIPESTATUS[0]} -eq 0 ]
+	$(call SPARE_CHECK,top,$(LP_TOP_DIR),mrtf_top) 2>&1 | tee $(LP_TOP_DIR)/spare_check.log | grep '^spare check:'; \
+		[ $${PIPESTATUS[0]} -eq 0 ]
+
+lp-check-selftest: lp-lane
+	PNR_CMD="$(PNR_ECO)" SPARE_CHECK_DB=$(LP_LANE_DIR)/mrtf_lane.odb SPARE_CHECK_LEVEL=lane \
+		SPARE_SELFTEST_DIR=$(LP_ROOT)/check_selftest scripts/spare_check_selftest.sh
+
+# the sign-off command on both levels, the drop at full probe rate, and the release bars
+lp-lane-signoff: lp-src keybits-ref lp-lane-gds lp-lane-views
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_lp.toml --out build/signoff/mrtf_lane_lp $(SIGNOFF_FLAGS)
+
+lp-top-signoff: lp-src keybits-ref lp-top-gds
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_lp.toml --out build/signoff/mrtf_top_lp $(SIGNOFF_FLAGS)
+
+lp-lane-drop: lp-src lp-lane-gds
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_lp_drop.toml --only power,ir --out build/signoff/mrtf_lane_lp_drop
+
+lp-top-drop: lp-src lp-top-gds
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_lp_drop.toml --only power,ir --out build/signoff/mrtf_top_lp_drop
+
+signoff-lp:
+	scripts/signoff_lp.sh
+
+release-lp:
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_lp.toml --release --out build/signoff/release_lane_lp
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_lp.toml --release --out build/signoff/release_top_lp
+
+# release 1.4's timing and power on the same activity, for the tables against release 1.5
+lp-before-lane: keybits-src keybits-ref keybits-lane-gds keybits-lane-views
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_keybits.toml --only slack --out $(LP_ROOT)/before/lane
+
+lp-before-top: keybits-src keybits-ref keybits-top-gds
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_keybits.toml --only slack --out $(LP_ROOT)/before/top
+
+lp-before-power: keybits-src keybits-ref keybits-lane-gds keybits-top-gds
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_lp_base.toml --only power --out $(LP_ROOT)/before/lane_power
+	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_lp_base.toml --only power --out $(LP_ROOT)/before/top_power
+
+# the power and timing tables against release 1.4
+lp-tables:
+	python3 scripts/lp_tables.py --lane-before $(LP_ROOT)/before/lane_power --lane-after build/signoff/mrtf_lane_lp \
+		--top-before $(LP_ROOT)/before/top_power --top-before-config signoff/mrtf_top_lp_base.toml --top-after build/signoff/mrtf_top_lp --lane-slack-before $(LP_ROOT)/before/lane --top-slack-before $(LP_ROOT)/before/top \
+		--flat-before $(LP_ROOT)/before/flat --flat-after $(LP_ROOT)/flat --lane-drop build/signoff/mrtf_lane_lp_drop \
+		--top-drop build/signoff/mrtf_top_lp_drop --top-drop-config signoff/mrtf_top_lp_drop.toml --out $(LP_ROOT)/tables.md
+
+# picture of the partition with the SRAM gates and the clock tree marked
+lp-picture: lp-lane
+	QT_QPA_PLATFORM=offscreen LP_LANE_DIR=$(LP_LANE_DIR) LP_PICTURE=doc/images/mrtf_lane_lp.png \
+		PLATFORM_DIR=$(KIT_DIR) $(VIEWER) -no_splash -exit flow/lp/picture.tcl > $(LP_LANE_DIR)/picture.log 2>&1

@@ -81,6 +81,14 @@ step keybits_bench make keybits-bench
 step keybits_faults make keybits-faults
 step keybits_splice make keybits-splice-test
 
+# release 1.5: the low-power configurations' lock and design parts, the drop configurations read, the
+# SRAM clock bench on the RTL and the faults of the change
+step lp_design bash -c 'make lp-src && signoff run signoff/mrtf_lane_lp.toml --only lock,design,bench --out build/ci/signoff_lane_lp \
+    && signoff run signoff/mrtf_top_lp.toml --only lock,design,bench --out build/ci/signoff_top_lp \
+    && for name in mrtf_lane_lp_drop mrtf_top_lp_drop mrtf_lane_lp_base mrtf_top_lp_base; do signoff validate signoff/$name.toml || exit 1; done'
+step lp_clock_bench make lp-clock-bench-rtl
+step lp_faults make lp-faults
+
 echo "ci failures:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
