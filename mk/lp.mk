@@ -172,3 +172,6 @@ lp-tables:
 lp-picture: lp-lane
 	QT_QPA_PLATFORM=offscreen LP_LANE_DIR=$(LP_LANE_DIR) LP_PICTURE=doc/images/mrtf_lane_lp.png \
 		PLATFORM_DIR=$(KIT_DIR) $(VIEWER) -no_splash -exit flow/lp/picture.tcl > $(LP_LANE_DIR)/picture.log 2>&1
+
+# proofs of release 1.5's netlists, and of its RTL against release 1.4's
+include tools/lp_equiv.mk
