@@ -8,7 +8,9 @@ from pathlib import Path
 
 GROUPS = ("clock", "sequential", "combinational", "macro")
 KINDS = ("internal", "switching", "leakage")
-LANES = 8
+SRAMS = 8
+# release 1.4's power of one SRAM, clocked in every cycle
+SRAM_UNGATED_MW = 3.37
 
 
 def figures(folder):
@@ -101,9 +103,14 @@ def main():
     match = re.search(r"^macro_mw\.mrtf_lane\s*=\s*([\d.]+)", config, re.M)
     if not match:
         sys.exit(f"power table: FAIL no macro_mw.mrtf_lane in {args.top_drop_config}")
-    if need(lane_drop, "power_mw", args.lane_drop) > float(match.group(1)):
-        sys.exit(f"power table: FAIL the partition's drop run draws {lane_drop['power_mw']:.3f} mW, more than the "
-                 f"{match.group(1)} mW that {args.top_drop_config} gives each lane")
+    # the partition with every SRAM at release 1.4's ungated power and its own logic
+    full_rate = (need(lane_after, "power_mw", args.lane_after) - need(lane_after, "macro_power_mw", args.lane_after)
+                 + SRAMS * SRAM_UNGATED_MW)
+    if full_rate > float(match.group(1)):
+        sys.exit(f"power table: FAIL the partition with its SRAMs at {SRAM_UNGATED_MW} mW draws {full_rate:.3f} mW, "
+                 f"more than the {match.group(1)} mW that {args.top_drop_config} gives each lane")
+    print(f"power table: each lane draws {match.group(1)} mW in the top's drop run, against {full_rate:.3f} mW "
+          f"for release 1.5's partition with its SRAMs at {SRAM_UNGATED_MW} mW")
     lines += ["", "Static drop (%)", "", "| Level | Workload | Each SRAM at least 3.37 mW |", "|---|---|---|",
               f"| partition | {need(lane_after, 'ir_drop_pct', args.lane_after):.3f} | {need(lane_drop, 'ir_drop_pct', args.lane_drop):.3f} |",
               f"| top | {need(top_after, 'ir_drop_pct', args.top_after):.3f} | {need(top_drop, 'ir_drop_pct', args.top_drop):.3f} |"]

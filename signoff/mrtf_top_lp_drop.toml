@@ -2,8 +2,10 @@
 include = ["signoff/mrtf_top_lp.toml"]
 name = "mrtf_top_lp_drop"
 
-# Each lane draws the power of the partition's drop configuration, in which each SRAM draws release 1.4's
-# ungated 3.37 mW on top of its own: 43.833 mW in run 27, taken up to 43.9 mW. make lp-tables fails when the
-# partition's drop run gives more than this.
+# The workload's average understates the current of a stretch in which every lane probes each cycle, so
+# the drop is also read with each SRAM drawing at least release 1.4's ungated 3.37 mW. Each lane then draws
+# release 1.4's partition power on lane 7's activity, 35.648 mW (mrtf_lane_lp_base, run 28), whose SRAMs
+# draw 3.37 mW each and whose logic draws more than release 1.5's. make lp-tables fails when release 1.5's
+# logic with eight SRAMs at 3.37 mW would draw more than this.
 [power]
-macro_mw.mrtf_lane = 43.9
+macro_mw.mrtf_lane = 35.648
