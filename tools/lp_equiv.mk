@@ -17,7 +17,8 @@ LP_EQUIV_RTL_r14    = $(addprefix $(KEYBITS_SRC)/rtl/,$(LP_EQUIV_LANE_FILES))
 LP_EQUIV_UNIT_RTL_align_r14  = $(addprefix $(KEYBITS_SRC)/rtl/,lane_align.v clock_gate.v)
 LP_EQUIV_UNIT_RTL_align_r15  = $(addprefix $(LP_SRC)/rtl/,lane_align.v clock_gate.v)
 LP_EQUIV_UNIT_RTL_result_r14 = $(KEYBITS_SRC)/rtl/lane_result.v
-LP_EQUIV_UNIT_RTL_result_r15 = $(LP_EQUIV)/unit/lane_result_functional.v $(addprefix $(LP_SRC)/rtl/,lane_result.v clock_gate.v)
+LP_EQUIV_UNIT_RTL_result_r15 = $(LP_EQUIV)/unit/lane_result_functional.v \
+	$(addprefix $(LP_SRC)/rtl/,lane_result.v clock_gate.v)
 LP_EQUIV_UNIT_RTL_bloom_r14  = $(addprefix $(KEYBITS_SRC)/rtl/,lane_bloom.v bloom_sram.v clock_gate.v) \
 	$(KEYBITS_SRC)/sim/fakeram_256x64.v
 LP_EQUIV_UNIT_RTL_bloom_r15  = $(addprefix $(LP_SRC)/rtl/,lane_bloom.v bloom_sram.v clock_gate.v sram_clock_gate.v) \
@@ -70,7 +71,8 @@ LP_EQUIV_FROM_synth = $(LP_LANE_BUILD)/synth.v
 LP_EQUIV_NETLIST = STR8_LEVEL=lane STR8_NETLIST_FROM=$(LP_EQUIV_FROM_$(1)) STR8_NETLIST_TO=$(LP_EQUIV)/lane/$(1)/net.v \
 	PLATFORM_DIR=$(KIT_DIR) INSTALLED_PLATFORM=$(INSTALLED_PLATFORM) SDC_DIR=$(STR8_SDC_DIR) LANE_BUILD=$(LP_EQUIV)/lane \
 	$(PNR) -threads $(LAYOUT_THREADS) -no_splash -exit flow/str8/netlist.tcl
-LP_EQUIV_NETLIST_STEP = $(STAGE) $(LP_EQUIV)/stamps/netlist_$(1) "flow/str8/netlist.tcl flow/lane_setup.tcl $(LP_EQUIV_FROM_$(1))" \
+LP_EQUIV_NETLIST_STEP = $(STAGE) $(LP_EQUIV)/stamps/netlist_$(1) \
+	"flow/str8/netlist.tcl flow/lane_setup.tcl $(LP_EQUIV_FROM_$(1))" \
 	"$(call LP_EQUIV_NETLIST,$(1)) > $(LP_EQUIV)/lane/$(1)/netlist.log 2>&1"
 
 # netlists of release 1.5's units: $(call LP_EQUIV_UNIT_NETLIST,NAME)
@@ -81,11 +83,13 @@ LP_EQUIV_UNIT_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_n
 	$(STR8_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 LP_EQUIV_UNIT_NETLIST = $(SYNTH) --run-record $(LP_EQUIV)/unit/$(1)/run.json -e 'set_thread_count 4' \
 	'read_liberty $(LP_EQUIV_UNIT_LIBS)' 'set_memory_limit 16384' 'set_register_policy keep' 'set_keep_registers' \
-	'set_design_rules -same_polarity' 'set_reset_inputs reset' 'read_rtl -top $(LP_EQUIV_UNIT_TOP_$(1)) $(LP_EQUIV_UNIT_RTL_$(1)_r15)' \
+	'set_design_rules -same_polarity' 'set_reset_inputs reset' \
+	'read_rtl -top $(LP_EQUIV_UNIT_TOP_$(1)) $(LP_EQUIV_UNIT_RTL_$(1)_r15)' \
 	'link_design $(LP_EQUIV_UNIT_TOP_$(1))' 'synthesize -effort low -period 1000 -stages $(LP_EQUIV)/unit/$(1)/stages' \
 	'report_results' 'write_netlist -flat $(LP_EQUIV)/unit/$(1)/net.v'
 LP_EQUIV_UNIT_STEP = $(STAGE) $(LP_EQUIV)/stamps/unit_$(1) "$(LP_EQUIV_UNIT_RTL_$(1)_r15)" \
-	"rm -rf $(LP_EQUIV)/unit/$(1) && mkdir -p $(LP_EQUIV)/unit/$(1) && $(call LP_EQUIV_UNIT_NETLIST,$(1)) > $(LP_EQUIV)/unit/$(1)/synth.log 2>&1"
+	"rm -rf $(LP_EQUIV)/unit/$(1) && mkdir -p $(LP_EQUIV)/unit/$(1) \
+	&& $(call LP_EQUIV_UNIT_NETLIST,$(1)) > $(LP_EQUIV)/unit/$(1)/synth.log 2>&1"
 
 # job settings by run
 # A run is named by its folder (rtl/pins), and its settings by the same name with _ for /. Golden and
@@ -164,7 +168,7 @@ define LP_EQUIV_NEWLINE
 
 endef
 
-# $(call LP_EQUIV_PROVE,LABEL,RUN,EXIT,FIRST DIFFERENCE): run a job from the release's folder and print its result
+# $(call LP_EQUIV_PROVE,LABEL,RUN,EXIT,FIRST DIFFERENCE): run a job from the release's folder
 # A job passes only when the checker ends with EXIT (0 equivalent, 1 proved different, 2 no answer) and
 # leaves its report; 3 to 5 are a refused input or a checker that could not run. Where EXIT is 1, the first
 # difference must also match the extended pattern FIRST DIFFERENCE. The result line goes to RUN/result.txt.
@@ -216,12 +220,12 @@ lp-equiv: lp-equiv-refs lp-lane
 	exit $$failed
 
 # compare release 1.5's RTL with release 1.4's
-# The golden is always release 1.4's RTL. The candidate is a netlist synthesized from release 1.5's RTL,
-# which a link job proves equal to that RTL first. The lane with its SRAMs as boxes must differ at an SRAM
-# pin, since each SRAM has a chip enable and a clock gate of its own; the units around them must be
-# equivalent. lane_bloom with the SRAM model found no relation between the registers within 1800 s, so
-# its expected verdict is no answer: a difference fails the target, and a proof means the expectation
-# is out of date.
+# Each comparison takes release 1.4's RTL as golden and a netlist synthesized from release 1.5's RTL as
+# candidate, which a link job proves equal to that RTL first. The lane with its SRAMs as boxes must differ
+# at an SRAM pin, because each SRAM has a chip enable and a clock gate of its own. lane_align and
+# lane_result must be equivalent. lane_bloom with the SRAM model found no relation between the registers
+# within 1800 s, so no answer is its expected verdict. A difference there fails the target, and a proof
+# means that the expectation is out of date.
 LP_EQUIV_RTL_RUNS = lane/synth rtl/pins rtl/align_link rtl/align rtl/result_link rtl/result rtl/bloom
 LP_EQUIV_COMPARED_lane_synth       := release 1.5 RTL, the lane against its synthesized netlist
 LP_EQUIV_COMPARED_rtl_pins         := the lane, SRAMs as boxes compared at their pins
