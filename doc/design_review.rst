@@ -491,3 +491,67 @@ bench, and the change's faults by their names in ``make keybits-faults``.
        only 1 to 3 change.
      - bench ``bits_sweep`` and ``low_bits`` at a field of 0, expecting
        ``k`` = 4; the fault ``zero_as_one`` (0 taken as 1)
+
+Review of the low-power plan
+----------------------------
+
+The plan for the low-power version with gated SRAM clocks (release 1.5) was
+read against the requirements, with the whole plan, release 1.4's sources,
+the SRAM's Liberty and the sign-off command's description of power and drop,
+by one reader who had no part in it. Rows L1 to L3 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Release 1.4's clock tree step takes every SRAM clock pin off the
+       clock and hangs it on a new leaf buffer. On release 1.5's netlist it
+       would leave the eight gates driving nothing and clock every SRAM in
+       every cycle. The testbench still passes, because an extra edge only
+       makes a slice with an all-zero mask unknown, and the power stays near
+       33 mW.
+     - high
+     - Release 1.5 has a clock tree step of its own (``flow/lp/cts.tcl``),
+       chosen by the grade's settings, which keeps each SRAM on its gate and
+       hangs the gate where release 1.4's leaf copy hung. Release 1.4's step
+       is unchanged. The step stops when an SRAM's clock pin is not driven by
+       a gate of its own.
+     - the SRAM clock bench on the final netlist and its self-test on a
+       netlist whose SRAM bypasses its gate; ``power_mw`` of
+       ``mrtf_lane_lp``; the ``equiv`` check of the final netlist against the
+       release 1.5 RTL
+   * - L2
+     - The 1x gate of ``clock_gate`` driving an SRAM clock pin (25 fF) gives
+       about 190 ps of slew at TT and 146 ps of delay at SS, against the
+       60 ps clock slew limit. Placed after the leaf it would also clock the
+       SRAMs some 120 ps later, which fails the SRAM read path and adds hold
+       need at the SRAM inputs.
+     - high
+     - The SRAMs get a wrapper of their own (``sram_clock_gate``) with the
+       low-Vt ``ICGx5``, which stands beside the SRAM's clock pin in the
+       place of release 1.4's leaf copy, so no level is added. The step
+       reports each SRAM clock pin's slew and arrival.
+     - the ``clocks`` and ``slack`` checks of ``mrtf_lane_lp``;
+       ``make lp-clock-report`` (SRAM pin slew and arrival at SS, TT and FF
+       against release 1.4's)
+   * - L3
+     - Flat timing counts the port budgets from the mean clock arrival of
+       all registers, 96% of them in the lanes. A rebuilt lane whose
+       registers are clocked 10 ps later moves the flat worst path
+       (``pstat_data[12]`` to ``u_pstat.head_data[12]``, +8.8 ps) to about
+       -1 ps, while the top's own sign-off still passes.
+     - medium
+     - The clock tree step clears the rows beside the clock port so that
+       the root sits at the port, builds a tree that comes out earlier than
+       release 1.4's, and delays the root by the buffer that brings the
+       registers' mean latency nearest release 1.4's. The decision on the top
+       is taken from its own sign-off and the flat timing together.
+     - ``make lp-clock-report`` (the mean latency within 2 ps of release
+       1.4's at SS and FF, which fails otherwise); the flat timing of
+       ``make signoff-lp``

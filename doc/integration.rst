@@ -746,6 +746,85 @@ four spares of the clamp and ``free`` for every other spare. Take the spares of 
 spare check exempts only the listed spares from the tied-input and
 open-output rules, so a fix that uses more spares adds them to the list.
 
+Release 1.5: the low-power version
+----------------------------------
+
+Release 1.5 is release 1.4's function at the 1.2 GHz grade with the SRAM
+clocks gated. An SRAM is clocked only in a cycle that reads one of the row's
+positions from it or writes a block into its group (see the specification's
+section "Power at the workload"), and two register banks that were clocked in
+every cycle now have clock gates. The function, pins, pin order, footprint,
+supply pins, constraints, budgets, latency and throughput are release 1.4's,
+and a driver written for release 1.4 runs unchanged. The partition is built
+anew from synthesis, with spare islands by release 1.3's stage, and the top's
+layout is release 1.4's byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Partition power, lane 7's activity
+     - 35.65 mW
+     - 16.84 mW
+   * - Block power at the workload
+     - 292.3 mW
+     - 141.9 mW
+   * - SRAM clock
+     - every cycle
+     - in the cycles that read or write it
+   * - RTL
+     - ``build/keybits/src/``
+     - the same with ``eco/lp/rtl.patch``, in ``build/lp/src/``
+   * - Layouts
+     - ``build/keybits/LEVEL``
+     - ``build/lp/spare/mrtf_lane``, ``build/lp/mrtf_top``
+   * - Sign-off configurations
+     - ``mrtf_lane_keybits``, ``mrtf_top_keybits``
+     - ``mrtf_lane_lp``, ``mrtf_top_lp``, and ``mrtf_lane_lp_drop`` and
+       ``mrtf_top_lp_drop`` for the drop at full probe rate
+
+Power and traffic
+~~~~~~~~~~~~~~~~~
+
+A lane's power now follows its traffic. The figures above are those of the
+workload (run 29), whose lanes 6 and 7 have compacted columns and probe in
+about 1,180 of its 1,925 cycles, and whose other lanes probe in about 670.
+On lane 7 each SRAM is clocked in 26 to 33% of the cycles, and on the dense
+lanes in 15 to 19%. An idle lane draws the SRAMs' leakage (about 1.0 mW) and
+its logic's. A lane that probes in every cycle reads the slices of its
+group that hold a position, on average 3.6 of the four at ``k`` = 8 and 2.7
+at ``k`` = 4 for positions spread evenly over the block. Plan
+the supply for the drop at full probe rate: with each SRAM drawing at least
+release 1.4's ungated 3.37 mW, the drop stays within its limits at both
+levels (0.81% in the partition and 1.85% at the top, run 29), against 0.80%
+and 1.05% at the workload.
+
+Scan and test
+~~~~~~~~~~~~~
+
+In ``shift`` the gates' test enable (``scan_en``) opens every SRAM clock, as
+in release 1.4. SRAM contents are not kept across a scan test, so reload the
+filter after one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make signoff-lp``
+     - builds release 1.4's layouts, builds release 1.5 from synthesis,
+       runs the SRAM clock bench, the faults of the change, the clock report
+       against release 1.4, the spare check and the proofs, signs off both
+       levels and the drop configurations, and writes the power and timing
+       tables against release 1.4
+   * - ``make release-lp``
+     - the release bars of both configurations, once release 1.5's figures
+       are recorded
+   * - ``make handoff-lp``
+     - release 1.5's views of both levels, with the spare tables
+
 Kit update
 ----------
 

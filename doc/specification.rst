@@ -920,8 +920,9 @@ Memories
 Each lane has eight ``fakeram_256x64`` macros of the ASAP7 platform behind the
 ``bloom_sram`` wrapper. The macro has a typical view only (0.218 ns clock to
 output, 0.05 ns setup and hold), so every SRAM timing figure is an estimate.
-Only the addressed group is enabled, and the output of a memory that is not
-enabled is unknown, so the group select never uses it. The project's
+Only the addressed group is enabled (in release 1.5 only the slices of it
+that the row needs), and the output of a memory that is not enabled is
+unknown, so the group select never uses it. The project's
 simulation model of the macro writes plainly (the platform's model ORs the
 new word into the old) and gives X on its output when it is not enabled.
 
@@ -936,6 +937,102 @@ through stacked vias between the M7 signal tracks. The static drop limit of
 fed at the points where the top's vias land on its M6 straps. The top is fed
 at its M9 straps where the chip's bumps connect them. Every SRAM draws at
 least 2.0 mW in the drop analysis.
+
+Power at the workload (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM's Liberty charges its clock pin 1.345 pJ on every rising edge,
+enabled or not, which is 3.23 mW at 833.3 ps. In releases 1.0 to 1.4 the
+SRAM clocks run every cycle, and the eight SRAMs of a lane draw 27.0 mW of
+its 35.6 mW on lane 7's activity. Release 1.5 clocks an SRAM only in a cycle
+that reads or writes it.
+
+Each SRAM has a clock gate of its own, the low-Vt ``ICGx5`` in the wrapper
+``sram_clock_gate`` inside ``bloom_sram``. The SRAM's clock pin (25 fF) is too
+large a load for the 1x gate of ``clock_gate``, which every other gate keeps.
+The gate is enabled by ``sram_enable[J]``, the register that drives SRAM
+``J``'s ``ce_in``, so the enable has nearly a cycle. The gate's test enable is
+``scan_en``, as for every clock gate, so in ``shift`` the SRAM clock pins see
+the scan clock as in release 1.4. The gate stands beside its SRAM's clock pin
+in the place of release 1.4's leaf buffer, driven from that leaf's parent net,
+so the gate adds no level to the tree.
+
+.. list-table:: SRAM enable of release 1.5, registered with the block address
+   :header-rows: 1
+
+   * - Cycle
+     - SRAMs enabled
+   * - A row probes group ``g``
+     - the slices of group ``g`` that hold one of the row's positions
+   * - A block is written to group ``g``
+     - all four slices of group ``g``
+   * - Neither
+     - none
+
+Position ``i`` of a row (``i`` below ``k``) lies at bit
+``(start + i * (2 * step + 1)) mod 256`` of the block, and its bits 7 and 6
+name the slice. The slice enables are decoded from the positions' top two
+bits beside the block address, with eight 2-to-4 decodes and an OR under
+``k``, and are registered with the address, so no stage and no latency are
+added. A slice that holds none of the row's positions has an all-zero mask,
+so its compare passes whatever the SRAM's output holds, and an unread slice
+cannot change a result. With a stopped clock the SRAM's output keeps the
+word of its last access (the simulation model gives X after an edge without
+``ce_in``, which the gate now never passes), and its contents are kept. SRAM
+contents are not kept across a scan test, as before.
+
+Release 1.5 also gates the two register banks that were clocked in every
+cycle without need: the fifteen slots of the result FIFO (one gate a slot,
+enabled in the cycle that writes it) and the alignment's remaining-rows
+register (enabled when it changes).
+
+.. list-table:: Power of release 1.5 (run 29)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+     - Limit
+   * - Partition, lane 7's activity
+     - 35.65 mW
+     - 16.84 mW
+     - 18.0 mW
+   * - Block, eight partitions and the top's own logic
+     - 292.3 mW
+     - 141.9 mW
+     - 152 mW
+   * - Static drop, partition, at the workload
+     - 0.64%
+     - 0.80%
+     - 1.0%
+   * - Static drop, partition, each SRAM at least 3.37 mW
+     -
+     - 0.81%
+     - 1.0%
+   * - Static drop, top, at the workload
+     - 1.72%
+     - 1.05%
+     - 2.0%
+   * - Static drop, top, each SRAM at least 3.37 mW
+     -
+     - 1.85%
+     - 2.0%
+
+Power is the sign-off command's: the workload run of the testbench over the
+whole run (1,925 cycles), at 833.3 ps and the typical corner, on the final
+netlist with its extracted parasitics. With gated SRAM clocks a lane's power
+follows its traffic, so the partition's power is taken from the bench
+instance of the lane that probes most, lane 7 (1,177 rows, against about 670
+for the dense lanes), and the top counts it in each of its eight lanes. The
+workload's average understates the current of a stretch in which every lane
+probes each cycle, so the drop is also read with each SRAM drawing at least
+release 1.4's ungated 3.37 mW. In the partition (``mrtf_lane_lp_drop``) each
+SRAM draws 3.37 mW on top of its own power. At the top
+(``mrtf_top_lp_drop``) each lane draws release 1.4's partition power on lane
+7's activity (35.65 mW), whose SRAMs draw 3.37 mW each and whose logic draws
+more than release 1.5's. The rule that every SRAM
+draws at least 2.25 mW applies to that drop analysis and not to the power
+figure.
 
 Scan
 ----
