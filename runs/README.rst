@@ -291,3 +291,33 @@ named in its record.
      - 0 judged at every level
      - as run 17
      - `release 1.2 on 1.4 <026-release-1.2-on-1.4.rst>`_
+   * - 27
+     - both
+     - release 1.5's development builds: each change's power saving, the clock tree latency matched to release 1.4's, the top kept
+     - +19.1 (partition), +13.2 (top) (sign-off, SS)
+     - 0
+     - +8.5, +3.9 (FF)
+     - 0
+     - 0 judged at every level
+     - 3,567 (partition), 2,217 (top)
+     - `low-power development <027-low-power-development.rst>`_
+   * - 28
+     - both
+     - release 1.5's make signoff-lp from a clean checkout; the top's full-rate drop configuration too heavy
+     - +19.1 (partition), +13.2 (top) (sign-off, SS)
+     - 0
+     - +8.5, +3.9 (FF)
+     - 0
+     - 0 judged at every level
+     - 3,567 (partition), 2,217 (top)
+     - `low-power first run <028-low-power-first-run.rst>`_
+   * - 29
+     - both
+     - release 1.5's make signoff-lp from a clean checkout: gated SRAM clocks, 16.84 mW a lane, 141.9 mW the block
+     - +19.1 (partition), +13.2 (top) (sign-off, SS)
+     - 0
+     - +8.5, +3.9 (FF)
+     - 0
+     - 0 judged at every level
+     - 3,567 (partition), 2,217 (top)
+     - `low-power version <029-low-power.rst>`_

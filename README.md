@@ -6,9 +6,12 @@ cycle, builds a composite key of up to four columns, and passes or rejects the
 row by a blocked Bloom filter and a min-max range check. The top also prunes
 whole pages from their statistics before they are decoded. It is built in
 ASAP7 as one partition, `mrtf_lane` with eight 256x64 SRAMs, placed eight
-times under the top `mrtf_top`, in five releases with the same footprint
+times under the top `mrtf_top`, in six releases with the same footprint
 and pins:
 
+- release 1.5, the low-power version: release 1.4's function at the 1.2 GHz
+  grade with each SRAM clocked only in the cycles that read or write it,
+  built anew from synthesis, with release 1.4's top layout;
 - release 1.4, release 1.3 with the `bits_per_key` field taken as written
   from 1 to 8 (values 1 to 3 gave 4 before), made by a metal-only ECO with
   four of release 1.3's spare cells in the partition;
@@ -20,6 +23,38 @@ and pins:
   updated kit from synthesis on;
 - release 1.0, the 1.066 GHz grade (937.5 ps, for LPDDR5X-8533), built on the
   installed kit and moved to the updated kit by an ECO.
+
+**Release 1.5** is commit `fc40a19`, and its figures are those of run 29,
+one `make signoff-lp` from a clean checkout of it, whose steps after the
+top's sign-off ran again in the same checkout after the disk filled (run 29b):
+`SIGNOFF PASS` for `mrtf_lane_lp` at 16.84 mW on the workload (goal
+18.0 mW), and `SIGNOFF OPEN` for `mrtf_top_lp` at 141.9 mW (goal
+152 mW), whose only failed items are its `[frozen]` table and the four
+size goals that come from it. As in release 1.4, the top's layout is its
+predecessor's byte for byte and the sign-off command refuses to compare a
+layout with itself, so those items stand in
+[signoff/pending](signoff/pending) with a `tool:` reason and a byte
+comparison of the top's DEF and netlist in their place. The drop
+configurations, with each SRAM drawing at least release 1.4's ungated
+3.37 mW, stay within their limits (0.81% in the partition, 1.85% at
+the top). Every own check passes (the clock bench, faults, clock report, spare check and proofs in run 29, the checks on the layouts and flat timing in run 29b). The partition's release bars pass in the same checkout (`SIGNOFF
+PASS`, the record check included); the top's were not run, since they allow
+no open item and can only fail on its two pending rows, as release 1.4's
+did. Release 1.4 is commit
+`895fc32` (run 23), release 1.3 is commit `e7ca5b4` (run 19), release 1.2 is
+commit `ebfb57e` (run 17), release 1.1 is commit `e753f2f` (run 15), and
+release 1.0 is commit `1b473e7` (runs 11 and 12).
+
+![Release 1.5's partition: the whole placed layout with its eight SRAMs, the clock tree's buffers and gates outlined, the SRAM gates in red with a line to each SRAM clock pin, and the spares in magenta](doc/images/mrtf_lane_lp.png)
+
+*Release 1.5's partition from run 29 (commit `fc40a19`), drawn by `flow/lp/picture.tcl` (`make lp-picture`): standard cells dark, free
+sites black, the SRAMs green, the clock tree's buffers and clock gates
+outlined in yellow, the spares in magenta, and each SRAM's own gate in red
+with a green line to the SRAM's clock pin. The close-up below shows the
+eight gates beside the SRAM clock pins in the two channels.*
+
+![Close-up of release 1.5's SRAM clock gates beside the SRAM clock pins](doc/images/mrtf_lane_lp_zoom.png)
+
 
 **Release 1.4** is commit `895fc32`, and its figures are those of run 23,
 one `make signoff-keybits` from a clean checkout of it (70 minutes):
@@ -53,6 +88,57 @@ the `KEYS` field and the `k` register outlined in yellow, the four used
 spares of island 09 in red and the 11 changed nets in green.*
 
 ![Close-up of release 1.4's change: the KEYS field and k registers outlined, the four used spares and the changed nets](doc/images/mrtf_lane_keybits_zoom.png)
+
+## Targets and results of release 1.5
+
+Release 1.5 clocks each SRAM through a low-Vt gate of its own (`ICGx5` in
+the wrapper `sram_clock_gate`), enabled by the register that drives its chip
+enable. A read enables only the slices of the row's group that hold one of
+its positions, decoded beside the block address, and a write enables its
+group's four slices. The result FIFO's slots and the alignment's
+remaining-rows register gain clock gates. The RTL change is one patch
+([eco/lp](eco/lp)) on release 1.4's patched copy, and the partition is built
+anew from synthesis on the updated kit in release 1.4's outline, pins, SRAM
+places and constraints, with its own clock tree step
+([flow/lp/cts.tcl](flow/lp/cts.tcl)) and release 1.3's spare islands. The top
+keeps release 1.4's layout, since its own sign-off and the flat timing both
+hold with the new partition (see the specification's power at the workload
+and the integration notes' release 1.5 section). The release 1.5 figures come
+from run 29 and the release 1.4 figures from run 23, except where a row says
+lane 7: those were read again in run 29 on release 1.4's layouts, since
+release 1.4 took its power from lane 0. Slack is at SS (setup) and FF (hold)
+with 5% on-chip variation, in both modes.
+
+| Target | Limit | Partition, 1.4 | Partition, 1.5 | Top, 1.4 | Top, 1.5 |
+|---|---|---|---|---|---|
+| Power at the workload, lane 7's activity | 18.0 / 152 mW | 35.65 mW | 16.84 mW | 292.3 mW | 141.9 mW |
+| Power by group: clock, sequential, combinational, SRAMs | | 1.84, 3.80, 3.01, 26.99 mW | 1.70, 3.43, 3.07, 8.64 mW | top's own 1.25, 1.21, 4.66 mW | top's own 1.24, 1.21, 4.65 mW |
+| Power by kind: internal, switching, leakage | | 30.83, 3.75, 1.08 mW | 12.03, 3.73, 1.08 mW | | |
+| Share of cycles each SRAM is clocked, lane 7 (0 to 7) | | 100% | 30.7, 32.7, 31.6, 30.3, 26.8, 27.4, 26.4, 26.4% | | |
+| Clock period | 0.834 ns | 833.3 ps | 833.3 ps | 833.3 ps | 833.3 ps |
+| Setup slack, both modes | 0 | +14.4 ps | +19.1 ps | +13.2 ps | +13.2 ps |
+| Hold slack, both modes | 0 | +9.2 ps | +8.5 ps | +8.8 ps | +3.9 ps |
+| Flat timing, func SS setup / FF hold | 0 | | | +8.8 / +8.8 ps | +7.6 / +8.5 ps |
+| Registers' mean clock latency, SS / FF (clock report, port driven as in the block) | within 2 ps of 1.4 | 211.8 / 126.7 ps | 210.9 / 125.0 ps | | |
+| SRAM clock pin slew at TT, arrival at SS | below 60 ps | 42.1 to 43.0 ps, 276.7 to 281.6 ps | 34.4 to 35.9 ps, 293.4 to 297.2 ps | | |
+| Static IR drop, workload / each SRAM at least 3.37 mW | 1.0% / 2.0% | 0.64% | 0.80% / 0.81% | 1.72% | 1.05% / 1.85% |
+| Router markers, DRC markers judged | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| LVS, routing, grid, placement, macros | pass | pass | pass | pass | pass |
+| Crossings, structure, gate-level bench | pass | pass | pass | pass | pass |
+| Equivalence with the release's RTL (`rtl`, `equiv`, `make lp-equiv`) | pass | pass | pass | pass | pass (top netlist release 1.4's) |
+| Release 1.5's RTL against release 1.4's (`make lp-equiv-rtl`) | | | different at SRAM 1's clock pin; alignment and result FIFO equivalent; Bloom unit no answer | | |
+| Ports, pins, pin order, outline | unchanged | | unchanged (`[frozen]`) | | byte for byte release 1.4's DEF and netlist (own check; the command's `[frozen]` is a `tool:` row) |
+| SRAM clock bench: RTL, final netlist, self-tests | every run | | 12, 12 of 12; 3 of 3 | | |
+| Faults of the change caught | every one | | 4 of 4 | | |
+| Spare check | every spare | 405 (4 used) | 405, worst register 19.50 um | 285 | 285 |
+| Clock slew at TT, skew | 60 ps slew | 28.2 ps, 25.0 ps | 30.9 ps, 37.6 ps | 30.5 ps, 17.3 ps | 30.5 ps, 17.3 ps |
+| Outline (die area goal) | 11,737 / 144,500 um2 | 11,737 um2 | 11,737 um2 | 144,342 um2 | 144,342 um2 |
+| Utilization, routed | | 59.8% | 58.6% | | |
+| SLVT share (taps left out) | at most 35% | 13.2% | 16.2% | 21.0% | 21.0% |
+| Banned instances (xp33, SLVT flops) | 0 | 0 | 0 | 0 | 0 |
+| Scan chains, four-state reset check | 68 chains | 8 chains | 8 chains, spares off them | 68 chains, 19 outputs | 68 chains, 19 outputs |
+| Rows per cycle, row latency, page latency | 0.99; 14, 6 cycles | | | 1.000; 8, 4 | 1.000; 8, 4 |
+| Mutants caught, all and control; coverage | 85%, 70%; lines and branches | 30/30, 20/20; 100% | 30/30, 20/20; 100% | 29/30, 20/20; 100% | 28/30, 20/20; 100% |
 
 ## Targets and results of release 1.4
 
@@ -176,9 +262,9 @@ another one after the spares, with 0.6 ps less late arrival (traced in run
 Each target rebuilds what it signs off from a clean checkout. The times are
 those of the named runs at `THREADS=8`, each alone on the machine except
 release 1.4's: run 23 shared it with run 24 for its last 45 minutes, and its
-release bars with runs 24 and 25 and a CI run. `make signoff` runs all five
-in turn (about five and a half hours), so a session can plan one target or
-several.
+release bars with runs 24 and 25 and a CI run. Run 29 shared the machine
+with the writing of this README only. `make signoff` runs all six in turn
+(about six and a half hours), so a session can plan one target or several.
 
 | Target | Release | Time | Run |
 |---|---|---|---|
@@ -187,6 +273,7 @@ several.
 | `make signoff-str8` | 1.2 | 59 minutes | 20 |
 | `make signoff-spare` | 1.3 | 55 minutes | 19 |
 | `make signoff-keybits` | 1.4 | 70 minutes | 23 |
+| `make signoff-lp` | 1.5 | 77 minutes | 28 |
 | `make release-str8`, `make release-spare`, `make release-keybits` | 1.2, 1.3, 1.4 | 39 minutes, 29 minutes, 37 minutes | 17, 19, 23 |
 
 ## Targets and results of release 1.2
@@ -303,6 +390,28 @@ on-chip variation, in both modes.
 
 Closed:
 
+- Release 1.5, the low-power version: an SRAM clock gate of its own for
+  each SRAM (`ICGx5` in `sram_clock_gate`) enabled by the register of its
+  `ce_in`, slice enables decoded beside the block address, and clock gates
+  on the result FIFO's slots and the remaining-rows register, each change
+  with its measured saving (run 27); the partition built from synthesis in
+  release 1.4's footprint with a clock tree step of its own that keeps each
+  SRAM on its gate in the place of release 1.4's leaf copy and holds the
+  registers' mean latency within 2 ps of release 1.4's at SS and FF (-0.9
+  and -1.7 ps); release 1.3's spare islands held to the spare check;
+  `SIGNOFF PASS` for `mrtf_lane_lp` at 16.84 mW, 141.9 mW for the block,
+  both drop configurations within their limits, every own check passing,
+  the SRAM clock bench on the RTL and the final netlist with its self-tests,
+  the four faults of the change caught, the proofs of the final netlists and
+  of release 1.5's RTL against release 1.4's as far as the checker decides
+  (run 29); the specification's power at the workload, the integration
+  notes' release 1.5 section, the design review's L1 to L3, release 1.5's
+  hand-off target, and CI's low-power configurations, SRAM clock bench and
+  faults.
+- Release 1.4's review finding on its top's `[frozen]` items was tried:
+  release 1.3's top database as the start stops the command on reading it
+  (the layout tool writes a newer database schema), so the `tool:` rows
+  stay, with that result in their reason (run 27).
 - Release 1.4, bits per key from 1 by a metal-only ECO: the specification's
   bits per key by release with the blocked filter's false-positive figures
   and the clamp from spares, the interface's field by release, the
@@ -380,10 +489,47 @@ Closed:
   unchanged (run 11).
 - The hand-off views of both levels before and after the ECO
   (`make handoff`), described in the integration notes.
-- [signoff/pending](signoff/pending) holds only the two `tool:` rows of
-  `mrtf_top_keybits` (see below); every other configuration has no open item.
+- [signoff/pending](signoff/pending) holds only the `tool:` rows of
+  `mrtf_top_keybits` and `mrtf_top_lp` (see below); every other
+  configuration has no open item.
 
 Open, and what the figures rest on:
+
+- `mrtf_top_lp` is `SIGNOFF OPEN` for the same reason as `mrtf_top_keybits`
+  below: its layout is release 1.4's byte for byte, and its `[frozen]` table
+  and the four size goals stand in [signoff/pending](signoff/pending) with a
+  `tool:` reason and the byte comparison of `make lp-top` in their place.
+  Its power, bench and area goals are judged and met. The partition's
+  release bars pass (run 29b); the top's would fail on those rows, and were
+  not run.
+- Releases 1.0 to 1.4's targets have not yet been run from a clean checkout
+  of the release 1.5 commit; release 1.3's has not been run on the release
+  1.4 commit either. Run 29 rebuilt release 1.4's layouts (and so releases
+  1.1 to 1.3's) with their own stages, and release 1.4's final partition and
+  top DEF were the same byte for byte as in run 23's build. Release 1.5
+  changes `mk/grade.mk` (a new grade setting) and the tools include (the
+  partition's RTL list may come from the grade), which leave the earlier
+  releases' commands as they were.
+- Release 1.5's RTL against release 1.4's: the checker proves the
+  alignment and the result FIFO equivalent and finds the lane different at an
+  SRAM clock pin, as it must be; the Bloom unit with the SRAM model gets no
+  answer within 1,800 s, so the lane's outputs rest on the testbench, the
+  SRAM clock bench and the proofs of each netlist against release 1.5's own
+  RTL.
+- The top's own hold fell from +8.8 to +3.9 ps, because the new partition's
+  views ask up to 24 ps more hold at some inputs; flat timing, which times
+  the real wires, reads +8.5 ps (run 29b).
+- Run 29's steps after the top's sign-off could not write their results
+  when the disk filled, and ran again in the same checkout (run 29b); a
+  whole run of `make signoff-lp` without that break is run 28 on the commit
+  before the drop fix, whose other figures run 29 repeats.
+- The partition's full-rate drop configuration adds 3.37 mW to each SRAM's
+  own power, more than the requirement asks; the top's gives each lane
+  release 1.4's partition power (run 28 first gave the top each lane's
+  partition drop figure, 43.9 mW, and failed at 2.27%).
+- The top's mutant draw left two survivors on release 1.5's lines: one is
+  caught by the SRAM clock bench and stands as a fault of the change, and the
+  other is equivalent by the argument in run 27's record (28 of 30 caught).
 
 - `mrtf_top_keybits` is `SIGNOFF OPEN`: the top's layout is release 1.3's
   byte for byte, and the sign-off command refuses a `[frozen]` start that is
