@@ -89,6 +89,9 @@ step lp_design bash -c 'make lp-src && signoff run signoff/mrtf_lane_lp.toml --o
 step lp_clock_bench make lp-clock-bench-rtl
 step lp_faults make lp-faults
 
+# the disk check of whole runs on a target too large for any disk
+step run_space scripts/test_run_space.sh
+
 echo "ci failures:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -9,6 +9,8 @@
 # earlier one failed; the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source scripts/run_space.sh
+space_check 1066
 results=build/signoff-all
 rm -rf "$results"
 mkdir -p "$results"
@@ -70,4 +72,5 @@ passed=$(cat "$results"/*.result | grep -c '^PASS')
 failed=$(cat "$results"/*.result | grep -c '^FAIL')
 echo "signoff failures: $(grep -l '^FAIL' "$results"/*.result | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
+space_report
 [ "$failed" -eq 0 ]

@@ -9,6 +9,8 @@
 # the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source scripts/run_space.sh
+space_check 1200
 export GRADE=1200
 results=build/signoff-1200
 rm -rf "$results"
@@ -64,4 +66,5 @@ passed=$(cat "$results"/*.result | grep -c '^PASS')
 failed=$(cat "$results"/*.result | grep -c '^FAIL')
 echo "signoff-1200 failures: $(grep -l '^FAIL' "$results"/*.result | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
+space_report
 [ "$failed" -eq 0 ]

@@ -6,6 +6,8 @@
 # line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source scripts/run_space.sh
+space_check lp
 results=build/signoff-lp
 rm -rf "$results"
 mkdir -p "$results"
@@ -103,4 +105,5 @@ passed=$(cat "$results"/*.result | grep -c '^PASS')
 failed=$(cat "$results"/*.result | grep -c '^FAIL')
 echo "signoff-lp failures: $(grep -l '^FAIL' "$results"/*.result | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
+space_report
 [ "$failed" -eq 0 ]

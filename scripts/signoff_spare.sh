@@ -5,6 +5,8 @@
 # both spare configurations. Every step runs even when an earlier one failed, and the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source scripts/run_space.sh
+space_check spare
 export GRADE=1200
 results=build/signoff-spare
 rm -rf "$results"
@@ -90,4 +92,5 @@ passed=$(cat "$results"/*.result | grep -c '^PASS')
 failed=$(cat "$results"/*.result | grep -c '^FAIL')
 echo "signoff-spare failures: $(grep -l '^FAIL' "$results"/*.result | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
+space_report
 [ "$failed" -eq 0 ]
