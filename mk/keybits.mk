@@ -21,7 +21,8 @@ KEYBITS_LAYERS := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6
 .PHONY: keybits-base keybits-ref keybits-lane keybits-lane-gds keybits-masks keybits-lane-views keybits-top-views \
 	keybits-top keybits-top-gds keybits keybits-endpoints keybits-check keybits-check-selftest \
 	keybits-lane-signoff keybits-top-signoff signoff-keybits release-keybits keybits-picture keybits-paths \
-	keybits-before-lane keybits-before-top keybits-masks-selftest keybits-splice-test keybits-top-selftest
+	keybits-before-lane keybits-before-top keybits-masks-selftest keybits-splice-test keybits-top-selftest \
+	keybits-top-odb
 
 # release 1.3's layouts, views and reference netlists
 keybits-base: spare str8-ref
@@ -137,6 +138,32 @@ keybits-top-selftest: keybits-top
 	else \
 		echo "keybits top self-test: PASS the comparison fails on a copy with a moved wire ($$(cmp $(KEYBITS_ROOT)/top_selftest/moved_wire.def $(KEYBITS_TOP_FROM).def | head -n 1))"; \
 	fi
+	$(call FROZEN_ODB,$(KEYBITS_ROOT)/top_selftest/moved_wire.def,$(KEYBITS_TOP_DIR)/views/mrtf_lane.lef,$(KEYBITS_ROOT)/top_selftest/moved_wire.odb,$(KEYBITS_ROOT)/top_selftest/moved_wire_back.def) \
+		> $(KEYBITS_ROOT)/top_selftest/moved_wire_odb.log 2>&1
+	@if cmp -s $(KEYBITS_ROOT)/top_selftest/moved_wire_back.def $(KEYBITS_TOP_DIR)/mrtf_top.def; then \
+		echo "keybits top self-test: FAIL a database written from the moved-wire copy writes back the final DEF"; exit 1; \
+	else \
+		echo "keybits top self-test: PASS a database written from the moved-wire copy does not write back the final DEF"; \
+	fi
+
+# the top's final layout as a database of the sign-off command's own layout tool
+# The command compares frozen.start with files.odb where a configuration gives one. The top's final DEF is
+# its predecessor's byte for byte, so the DEF cannot serve, and the router's databases are of a newer schema
+# than the command reads. The database is written from the final DEF and the LEFs that the configuration
+# lists, and holds the layout only if it writes back the same DEF byte for byte.
+LAYOUT_DB_TOOL = openroad -no_splash -no_init -threads $(LAYOUT_THREADS) -exit
+FROZEN_LEFS = build/kit/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,build/kit/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(INSTALLED_PLATFORM)/lef/fakeram_256x64.lef
+# $(call FROZEN_ODB,DEF,LANE LEF,DATABASE,DEF WRITTEN BACK)
+FROZEN_ODB = FROZEN_LEFS="$(FROZEN_LEFS) $(2)" FROZEN_DEF=$(1) FROZEN_ODB=$(3) FROZEN_BACK=$(4) \
+	$(LAYOUT_DB_TOOL) flow/frozen/def_to_odb.tcl
+
+keybits-top-odb: keybits-top kit
+	$(STAGE) $(KEYBITS_STAMPS)/top_odb "flow/frozen/def_to_odb.tcl $(KEYBITS_TOP_DIR)/mrtf_top.def $(KEYBITS_TOP_DIR)/views/mrtf_lane.lef" \
+		"$(call FROZEN_ODB,$(KEYBITS_TOP_DIR)/mrtf_top.def,$(KEYBITS_TOP_DIR)/views/mrtf_lane.lef,$(KEYBITS_TOP_DIR)/mrtf_top_frozen.odb,$(KEYBITS_TOP_DIR)/mrtf_top_frozen.def) \
+		> $(KEYBITS_TOP_DIR)/frozen_odb.log 2>&1"
+	cmp $(KEYBITS_TOP_DIR)/mrtf_top_frozen.def $(KEYBITS_TOP_DIR)/mrtf_top.def
+	@echo "keybits: the top's frozen database writes back the final DEF byte for byte"
 
 keybits-top-gds: keybits-top keybits-lane-gds
 	$(STAGE) $(KEYBITS_STAMPS)/top_gds "flow/top/gds.py $(KEYBITS_TOP_DIR)/mrtf_top.def $(KEYBITS_TOP_DIR)/views/mrtf_lane.lef $(KEYBITS_LANE_DIR)/mrtf_lane.gds" \
@@ -176,7 +203,7 @@ include tools/keybits_equiv.mk
 keybits-lane-signoff: keybits-src keybits-ref keybits-lane-gds keybits-lane-views
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_keybits.toml --out build/signoff/mrtf_lane_keybits $(SIGNOFF_FLAGS)
 
-keybits-top-signoff: keybits-src keybits-ref keybits-top-gds
+keybits-top-signoff: keybits-src keybits-ref keybits-top-gds keybits-top-odb
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_keybits.toml --out build/signoff/mrtf_top_keybits $(SIGNOFF_FLAGS)
 
 signoff-keybits:

@@ -26,7 +26,7 @@ LP_BASE_LANE  := $(KEYBITS_LANE_DIR)/mrtf_lane
 LP_BASE_TOP   := $(KEYBITS_TOP_DIR)/mrtf_top
 
 .PHONY: lp-lane-final lp-lane lp-lane-gds lp-lane-views lp-top-views lp-top lp-top-gds lp lp-check \
-	lp-lane-signoff lp-top-signoff lp-drop signoff-lp release-lp
+	lp-lane-signoff lp-top-signoff lp-drop signoff-lp release-lp lp-top-odb
 
 # partition: synthesis to the final database by the Makefile's stages
 lp-lane-final: lp-src kit
@@ -79,6 +79,14 @@ lp-top: lp-top-views keybits-top
 	cmp $(LP_TOP_DIR)/mrtf_top.def $(LP_BASE_TOP).def
 	cmp $(LP_TOP_DIR)/mrtf_top.v $(LP_BASE_TOP).v
 	@echo "lp: the top's DEF and netlist are release 1.4's byte for byte"
+
+# the top's final layout as a database of the sign-off command's own layout tool (mk/keybits.mk)
+lp-top-odb: lp-top kit
+	$(STAGE) $(LP_STAMPS)/top_odb "flow/frozen/def_to_odb.tcl $(LP_TOP_DIR)/mrtf_top.def $(LP_TOP_DIR)/views/mrtf_lane.lef" \
+		"$(call FROZEN_ODB,$(LP_TOP_DIR)/mrtf_top.def,$(LP_TOP_DIR)/views/mrtf_lane.lef,$(LP_TOP_DIR)/mrtf_top_frozen.odb,$(LP_TOP_DIR)/mrtf_top_frozen.def) \
+		> $(LP_TOP_DIR)/frozen_odb.log 2>&1"
+	cmp $(LP_TOP_DIR)/mrtf_top_frozen.def $(LP_TOP_DIR)/mrtf_top.def
+	@echo "lp: the top's frozen database writes back the final DEF byte for byte"
 
 lp-top-gds: lp-top lp-lane-gds
 	$(STAGE) $(LP_STAMPS)/top_gds "flow/top/gds.py $(LP_TOP_DIR)/mrtf_top.def $(LP_TOP_DIR)/views/mrtf_lane.lef $(LP_LANE_DIR)/mrtf_lane.gds" \
@@ -134,13 +142,13 @@ lp-check-selftest: lp-lane
 lp-lane-signoff: lp-src keybits-ref lp-lane-gds lp-lane-views
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_lp.toml --out build/signoff/mrtf_lane_lp $(SIGNOFF_FLAGS)
 
-lp-top-signoff: lp-src keybits-ref lp-top-gds
+lp-top-signoff: lp-src keybits-ref lp-top-gds lp-top-odb
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_lp.toml --out build/signoff/mrtf_top_lp $(SIGNOFF_FLAGS)
 
 lp-lane-drop: lp-src lp-lane-gds
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_lp_drop.toml --only power,ir --out build/signoff/mrtf_lane_lp_drop
 
-lp-top-drop: lp-src lp-top-gds
+lp-top-drop: lp-src lp-top-gds lp-top-odb
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_lp_drop.toml --only power,ir --out build/signoff/mrtf_top_lp_drop
 
 signoff-lp:
@@ -154,10 +162,10 @@ release-lp:
 lp-before-lane: keybits-src keybits-ref keybits-lane-gds keybits-lane-views
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_keybits.toml --only slack --out $(LP_ROOT)/before/lane
 
-lp-before-top: keybits-src keybits-ref keybits-top-gds
+lp-before-top: keybits-src keybits-ref keybits-top-gds keybits-top-odb
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_keybits.toml --only slack --out $(LP_ROOT)/before/top
 
-lp-before-power: keybits-src keybits-ref keybits-lane-gds keybits-top-gds
+lp-before-power: keybits-src keybits-ref keybits-lane-gds keybits-top-gds keybits-top-odb
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_lp_base.toml --only power --out $(LP_ROOT)/before/lane_power
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_lp_base.toml --only power --out $(LP_ROOT)/before/top_power
 

@@ -14,11 +14,16 @@ def = "build/keybits/mrtf_top/mrtf_top.def"
 gds = "build/keybits/mrtf_top/mrtf_top.gds"
 views = "build/keybits/mrtf_top/views"
 lane_gds = "build/keybits/mrtf_lane/mrtf_lane.gds"
+odb = "build/keybits/mrtf_top/mrtf_top_frozen.odb"
 start = "build/spare/mrtf_top/mrtf_top.def"
 
+# The final DEF is release 1.3's byte for byte, so the command would take the start for the final layout
+# itself. It compares the start with files.odb instead: the final layout written by the command's own
+# layout tool from the final DEF, which writes back that DEF byte for byte (make keybits-top-odb).
 [files]
 synth = "$synth"
 def = "$def"
+odb = "$odb"
 gds = "$gds"
 
 # The change lies inside the partition, so the top keeps its netlist and every layer of its own.

@@ -14,11 +14,16 @@ def = "build/lp/mrtf_top/mrtf_top.def"
 gds = "build/lp/mrtf_top/mrtf_top.gds"
 views = "build/lp/mrtf_top/views"
 lane_gds = "build/lp/spare/mrtf_lane/mrtf_lane.gds"
+odb = "build/lp/mrtf_top/mrtf_top_frozen.odb"
 start = "build/keybits/mrtf_top/mrtf_top.def"
 
+# The final DEF is release 1.4's byte for byte, so the command would take the start for the final layout
+# itself. It compares the start with files.odb instead: the final layout written by the command's own
+# layout tool from the final DEF, which writes back that DEF byte for byte (make lp-top-odb).
 [files]
 synth = "$synth"
 def = "$def"
+odb = "$odb"
 gds = "$gds"
 
 # The top's own RTL is unchanged and its sign-off and the flat timing hold with the new partition, so it
