@@ -90,7 +90,7 @@ play() {
         log=$folder/$name.log
         start=$(date +%s)
         SIM_TOP=mrtf_tb SIM_INCLUDE=$folder SIM_ARGS="$plusargs +cases=$folder/source/tests/cases/" \
-            SIM_FILES="tests/lp/clock_bench.sv $folder/source/tb/mrtf_tb.sv $* $folder/source/sim/fakeram_256x64.v $cells" \
+            SIM_FILES="tests/lp/clock_bench.sv $align_file $folder/source/tb/mrtf_tb.sv $* $folder/source/sim/fakeram_256x64.v $cells" \
             timeout "$SIM_TIMEOUT" bash -c "$SIMULATE" > "$log" 2>&1 < /dev/null
         status=$?
 
@@ -106,8 +106,28 @@ play() {
         else
             clock=PASS
         fi
-        echo "clock bench $label, run $name: testbench ${bench:-NONE}, clock checks $clock" \
+        # read the position walk check of each lane, on the RTL only
+        align=RTL
+        if [ -n "$align_file" ]; then
+            local lanes judged failed
+            lanes=$(grep -c '^align checks: .* edges judged' "$log")
+            judged=$(grep '^align checks: .* edges judged' "$log" | awk '{s += $(NF-4)} END {print s + 0}')
+            failed=$(grep '^align checks: .* edges judged' "$log" | awk '{s += $(NF-1)} END {print s + 0}')
+            if [ "$lanes" -ne 8 ]; then
+                align=NONE
+            elif [ "$failed" -gt 0 ]; then
+                align=FAIL
+            else
+                align=PASS
+            fi
+            summary="${summary:+$summary, }walk $judged edges judged, $failed failed"
+        fi
+        echo "clock bench $label, run $name: testbench ${bench:-NONE}, clock checks $clock, align check ${align/RTL/not bound in a netlist}" \
             "(${summary:+${summary#clock checks: }, }exit $status), $(( $(date +%s) - start )) s"
+        if [ "$align" = FAIL ] || [ "$align" = NONE ]; then
+            grep -m 5 '^align check: ' "$log"
+            [ "$align" = NONE ] && echo "clock bench $label, run $name: $lanes of 8 lanes reported the align check"
+        fi
         [ "$status" -eq 124 ] && echo "clock bench $label, run $name: timed out after $SIM_TIMEOUT s"
         if [ "$clock" = FAIL ]; then
             grep '^clock check [0-9]' "$log" | grep -v ': 0 failures'
@@ -120,7 +140,7 @@ play() {
         if [ "$name" = workload ]; then
             grep '^clock table\|^clock count\|^clock share\|^clock group\|probes most' "$log"
         fi
-        if [ "$clock" = PASS ] && [ "$bench" = PASS ]; then
+        if [ "$clock" = PASS ] && [ "$bench" = PASS ] && { [ "$align" = PASS ] || [ "$align" = RTL ]; }; then
             runs_passed=$((runs_passed + 1))
         else
             runs_failed=$((runs_failed + 1))
@@ -133,6 +153,7 @@ play() {
 # usage: check LABEL FOLDER [NETLIST]
 check() {
     local label=$1 folder=$2 netlist=${3:-} files start=$(date +%s)
+    align_file=""
     if [ -n "$netlist" ]; then
         python3 tests/lp/clock_taps.py --netlist "$netlist" --out "$folder/lp_clock_taps.svh" \
             > "$folder/taps.log" 2>&1 || { cat "$folder/taps.log"; runs_passed=0; runs_failed=1; return 1; }
@@ -154,6 +175,7 @@ check() {
         python3 tests/lp/clock_taps.py --rtl --out "$folder/lp_clock_taps.svh" > "$folder/taps.log" 2>&1 \
             || { cat "$folder/taps.log"; runs_passed=0; runs_failed=1; return 1; }
         files=$(ls "$folder"/source/rtl/*.v)
+        align_file=tests/lp/align_check.sv
     fi
     echo "clock bench $label: $(echo $files | wc -w) files"
     play "$label" "$folder" $files
@@ -203,6 +225,22 @@ selftest() {
     check "bypass_rtl" "$folder" > "$folder/check.txt"
     grep 'run \|^clock check\|^clock failed' "$folder/check.txt"
     if expect_failure bypass_rtl 3 "$folder"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+
+    # let the position walk leave pending[0] set where remaining takes pending
+    folder=$base/walk_broken
+    snapshot "$folder/source" || { echo "0 passed, 1 failed"; return 1; }
+    replace_once "$folder/source/rtl/lane_align.v" "wire [63:0] later = pending & ~first_onehot;" \
+        "wire [63:0] later = pending & ~(first_onehot & ~64'd1);" || { echo "0 passed, 1 failed"; return 1; }
+    check "walk_broken" "$folder" > "$folder/check.txt"
+    grep 'run \|^align check: ' "$folder/check.txt" | head -n 4
+    count=$(grep -h '^align checks: .* edges judged' "$folder"/*.log | awk '{s += $(NF-1)} END {print s + 0}')
+    if [ "$runs_failed" -gt 0 ] && [ "$count" -gt 0 ]; then
+        echo "self-test walk_broken: the bench fails, $count failures of the align check, passed"
+        passed=$((passed + 1))
+    else
+        echo "self-test walk_broken: FAILED, expected the align check to fail ($runs_failed runs fail, $count failures)"
+        failed=$((failed + 1))
+    fi
 
     # clock SRAM 3 of the netlist from the lane clock
     folder=$base/bypass_netlist
