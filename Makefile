@@ -120,6 +120,11 @@ lane-reports: lane-place
 lane-picture: lane-place
 	$(VIEW_LANE) > $(LANE_BUILD)/5_place/picture.log 2>&1
 
+# reduced copy of release 1.5's partition picture for the README
+.PHONY: small-picture
+small-picture:
+	OPENBLAS_NUM_THREADS=1 python3 scripts/small_picture.py doc/images/mrtf_lane_lp.png doc/images/mrtf_lane_lp_small.png --width 520
+
 # partition: equivalence of the synthesized and placed netlists with the RTL
 $(EQUIV_DIR)/.folders:
 	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/synth $(EQUIV_DIR)/place
