@@ -336,3 +336,4 @@ include mk/keybits_bench.mk
 include mk/keybits.mk
 include mk/lp.mk
 include mk/lp_bench.mk
+include mk/wide.mk
