@@ -12,3 +12,4 @@ WIDE_SOURCES = scripts/wide_source.sh $(LP_SOURCES) $(sort $(wildcard eco/wide/*
 wide-src:
 	mkdir -p $(WIDE_ROOT)
 	$(STAGE) $(WIDE_STAMPS)/src "$(WIDE_SOURCES)" "scripts/wide_source.sh > $(WIDE_ROOT)/src.log 2>&1"
+include mk/wide_bench.mk
