@@ -155,7 +155,7 @@ LAYOUT_DB_TOOL = openroad -no_splash -no_init -threads $(LAYOUT_THREADS) -exit
 FROZEN_LEFS = build/kit/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,build/kit/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	$(INSTALLED_PLATFORM)/lef/fakeram_256x64.lef
 # $(call FROZEN_ODB,DEF,LANE LEF,DATABASE,DEF WRITTEN BACK)
-FROZEN_ODB = FROZEN_LEFS="$(FROZEN_LEFS) $(2)" FROZEN_DEF=$(1) FROZEN_ODB=$(3) FROZEN_BACK=$(4) \
+FROZEN_ODB = FROZEN_LEFS='$(FROZEN_LEFS) $(2)' FROZEN_DEF=$(1) FROZEN_ODB=$(3) FROZEN_BACK=$(4) \
 	$(LAYOUT_DB_TOOL) flow/frozen/def_to_odb.tcl
 
 keybits-top-odb: keybits-top kit
