@@ -555,3 +555,78 @@ by one reader who had no part in it. Rows L1 to L3 are its findings.
      - ``make lp-clock-report`` (the mean latency within 2 ps of release
        1.4's at SS and FF, which fails otherwise); the flat timing of
        ``make signoff-lp``
+
+Review of the wide-memory plan
+------------------------------
+
+The plan for the wide-memory version with two ``fakeram7_256x256`` macros a
+lane (release 1.6) was reviewed before its layout was built. Rows W1 to W4 are
+the findings. The floorplan check and the clock report are the project's own
+checks of the partition's layout, beside the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Release 1.5's files find the SRAM by its old name,
+       ``fakeram_256x64``: the SRAM derate of the constraints, the grid's
+       vias to the macro's stripes, the kit's views, the clock report and the
+       floorplan check. On release 1.6's netlist they match no macro. With
+       the derate on the wrong cell, the new macro's clock to output at SS
+       reads 228.9 ps instead of 239.8 ps, 10.9 ps optimistic against
+       release 1.5's +19.1 ps of partition setup slack.
+     - medium
+     - Release 1.6 has its own constraints, setup, floorplan and checks,
+       chosen by the release. They find the macros by querying the
+       database, and stop unless they find exactly two.
+     - the sign-off command's timing checks of ``mrtf_lane_wide`` with the
+       derate on the new macro's arcs; the clock report's count of two SRAM
+       clock pins; the grid and supply checks of ``mrtf_lane_wide``; the
+       floorplan check and its self-test
+   * - W2
+     - The saving rests on the generated model, which charges 1.345 pJ on
+       each clock edge whatever the width. If a 256-bit access costs 1.65
+       times a 64-bit one or more, the lane exceeds its 12.0 mW goal, and at
+       four times, with four times the leakage, it draws about 17.7 mW,
+       while the sign-off power check on the generated view still passes.
+     - medium
+     - Every power figure of release 1.6 is marked as an estimate on the
+       generated model, with the break-even of 1.65. The integration notes
+       list what a compiled memory's views must confirm.
+     - the sign-off command's power check against the goals of 12.0 and
+       104 mW, reported as estimates
+   * - W3
+     - An unchanged top cannot meet the rule that it keeps its layout where
+       its own sign-off holds, while that sign-off stands OPEN on the frozen
+       rows. This has since been fixed by release 1.5.1, whose frozen
+       comparison through a database of the final layout now runs. The
+       partition's hold shift may still leave about -1 ps at the top, since
+       release 1.5's rebuilt partition took the top's own hold from +8.8 to
+       +3.9 ps.
+     - low
+     - The condition is the top's own setup, hold and slew in both modes
+       and the flat timing. Where they fail, the top is repaired by an ECO
+       from release 1.5's top DEF. The partition's input hold needs are
+       compared with release 1.5's input by input.
+     - the top's sign-off and the flat timing on release 1.6's layouts; the
+       input comparison in the run record
+   * - W4
+     - The channel's pin figures were misstated, and the plan had no
+       routing margin. The shared channel faces 1,046 signal pins, 523 on
+       each 84 um edge at 0.144 um, 1.88 times as dense along the edge as
+       release 1.5's stacked SRAMs, with about 14 um for cells between the
+       keep-outs.
+     - low
+     - The figures are corrected in the specification. The first placement
+       is judged on its global route overflow at adjustment 0 along the pin
+       edges on M4 and M6 and in the channel. If it overflows, the macros
+       take two channels of 9.72 um, with pins west on both and a copy of
+       the write data for each group.
+     - the global route congestion report and picture of the first
+       placement, in the run record

@@ -825,6 +825,128 @@ filter after one.
    * - ``make handoff-lp``
      - release 1.5's views of both levels, with the spare tables
 
+Release 1.6: the wide-memory version
+------------------------------------
+
+Release 1.6 is release 1.5 with each lane's eight ``fakeram_256x64`` SRAMs
+replaced by two ``fakeram7_256x256``, one for each group of the filter, so the
+block holds 16 macros instead of 64. A row reads its whole block from one
+macro, and a block write writes one macro with all 256 bits (see the
+specification's section "Wide memories (release 1.6)"). The function, pins,
+pin order, footprint, supply pins, the top's constraints and budgets, latency
+and throughput are release 1.5's, and a driver written for release 1.5 runs
+unchanged. The partition is built anew from synthesis in release 1.5's
+outline. The top's own RTL is unchanged, and it keeps release 1.5's layout
+where its own timing and the flat timing hold with the new partition, or takes
+an ECO from release 1.5's top layout where they do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - SRAMs a lane, in the block
+     - 8 ``fakeram_256x64``, 64
+     - 2 ``fakeram7_256x256``, 16
+   * - SRAM clock
+     - the slices of the row's group that hold a position, or the four
+       slices of a written group
+     - the macro of the row's group, or the macro of a written group
+   * - Partition power, lane 7's activity
+     - 16.84 mW
+     - about 10.6 mW, estimate (goal 12.0 mW)
+   * - Block power at the workload
+     - 141.9 mW
+     - about 92 mW, estimate (goal 104 mW)
+   * - RTL
+     - ``build/lp/src/``
+     - the same with ``eco/wide/rtl.patch``, in ``build/wide/src/``
+   * - Layouts
+     - ``build/lp/spare/mrtf_lane``, ``build/lp/mrtf_top``
+     - ``build/wide/spare/mrtf_lane``, ``build/wide/mrtf_top``
+   * - Sign-off configurations
+     - ``mrtf_lane_lp``, ``mrtf_top_lp`` and their drop configurations
+     - ``mrtf_lane_wide``, ``mrtf_top_wide`` and a drop-only configuration
+       of each level
+
+Power and drop of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power figures of release 1.6 are estimates on the macro's generated
+model, which charges a 256-bit access what it charges a 64-bit one. The
+measured figures will follow in the release notes. A lane's power still
+follows its traffic. An idle lane draws the two macros' leakage (about
+0.26 mW) and its logic's.
+
+Plan the supply for the drop at full probe rate. Each macro then draws
+3.36 mW, more than the 2.25 mW that the drop analysis assumes for an SRAM at
+the least, so the drop is read with each macro clocked in every cycle. It
+must stay within 1.0% in the partition and 2.0% at the top. The bump plan and
+current budget above count 29.5 mW a partition, well above release 1.6's
+estimate.
+
+What a compiled memory must confirm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If you replace the generated macro with a compiled memory, check its views
+against the figures that release 1.6 rests on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Generated view
+     - What the compiled memory must show
+   * - Energy of an access
+     - 1.345 pJ on each clock edge, as for the 64-bit macro
+     - a 256-bit access under 1.65 times a 64-bit access of the same memory
+       family, or the lane passes its 12.0 mW goal
+   * - Leakage
+     - 128.9 uW a macro
+     - near that figure, since four times as much adds about 0.8 mW a lane
+   * - Clock pin
+     - 25 fF
+     - a load that the ``ICGx5`` gate beside the pin drives within the 60 ps
+       clock slew limit at TT (release 1.5 measured 34.4 to 35.9 ps on
+       25 fF)
+   * - Setup, hold and clock to output
+     - 50 ps, 50 ps and 0.218 ns at the typical corner only, derated by 10%
+     - values at SS, TT and FF, within the derated ones or with the timing
+       closed again
+   * - Pin edge and pitch
+     - 523 signal pins on the M4 west edge, 0.144 um apart, read data to
+       the south, then write data, address and controls
+     - the same edge, order and pitch, or a new floorplan of the macros and
+       their channel
+   * - Write mask
+     - none
+     - a whole-word write, or a mask tied to write every bit
+
+Scan and test of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``shift`` the test enable (``scan_en``) opens both macro clocks, as in
+release 1.5. SRAM contents are not kept across a scan test, so reload the
+filter after one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make wide-src``
+     - release 1.5's patched copy with ``eco/wide/rtl.patch``, in
+       ``build/wide/src/``
+   * - ``make wide-clock-bench-rtl``
+     - the SRAM clock bench of both macros in all eight lanes on the RTL,
+       and its two RTL self-tests
+   * - ``make wide-clock-bench``
+     - the same bench on the partition's netlist, and its self-test
+   * - ``make wide-faults``
+     - the faults of the change, each played through every run of the
+       bench
+
 Kit update
 ----------
 

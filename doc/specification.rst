@@ -1034,6 +1034,294 @@ more than release 1.5's. The rule that every SRAM
 draws at least 2.25 mW applies to that drop analysis and not to the power
 figure.
 
+Wide memories (release 1.6)
+---------------------------
+
+Release 1.6 holds each lane's filter in two ``fakeram7_256x256`` macros, one a
+group, in place of release 1.5's eight ``fakeram_256x64``. A row reads its
+whole block from one macro and a block write writes one macro, so a lane
+clocks one macro for each access where release 1.5 clocked up to four
+slices. The function, pins, pin order, outline, latency and throughput are
+release 1.5's, and so are the gated SRAM clocks, the write buffer and its
+rules. The change is one patch on release 1.5's patched copy
+(``eco/wide/rtl.patch``, applied by ``make wide-src``), and the top's own RTL
+is unchanged.
+
+The area, timing and power figures of this section are estimates of the plan,
+derived from the macro's generated views and release 1.5's measured figures.
+The release notes will record the measured ones.
+
+The wide macro
+~~~~~~~~~~~~~~
+
+Both macros are generated views of the ASAP7 platform. Per macro, their
+Liberty is the same apart from the word width and the area.
+
+.. list-table:: Views of the two macros
+   :header-rows: 1
+
+   * - Property
+     - ``fakeram_256x64`` (releases 1.0 to 1.5)
+     - ``fakeram7_256x256`` (release 1.6)
+   * - Outline in the LEF
+     - 16.72 x 42.0 um, 702 um2
+     - 33.25 x 84.0 um, 2,793 um2
+   * - Area in the Liberty
+     - 688.0 um2
+     - 2,751.9 um2
+   * - Signal pins
+     - 139 on M4 at the west edge, 0.288 um apart
+     - 523 on M4 at the west edge, 0.144 um apart
+   * - Supply
+     - 55 ``VDD`` and 55 ``VSS`` stripes on M4
+     - 109 ``VDD`` and 110 ``VSS`` stripes on M4
+   * - Obstructions
+     - M1 to M4 over the whole macro
+     - M1 to M4 over the whole macro
+   * - Clock to output
+     - 0.218 ns
+     - 0.218 ns
+   * - Setup and hold of every input
+     - 50 ps
+     - 50 ps
+   * - Clock pin
+     - 25 fF, 1.345 pJ on each rising and each falling edge
+     - 25 fF, 1.345 pJ on each rising and each falling edge
+   * - Other inputs
+     - 5 fF, 0.013 pJ a transition
+     - 5 fF, 0.013 pJ a transition
+   * - Leakage
+     - 128.9 uW
+     - 128.9 uW
+   * - Corners
+     - typical only (0.7 V, 25 C)
+     - typical only (0.7 V, 25 C)
+   * - Write mask
+     - none
+     - none
+
+The floorplan uses the LEF outline. From the south, each macro's signal pins
+are the read data, the write data, the address, and then ``we_in``, ``ce_in``
+and ``clk``, with a gap of 2.976 um between the groups. The project's
+simulation model (``sim/fakeram7_256x256.v``) writes the whole word and gives
+X on its output after an edge without ``ce_in``.
+
+Bit mapping and enables
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Block bit ``p`` (0 to 255) of group ``g`` is bit ``p`` of the word at
+address ``h[7:0]`` in SRAM ``g``, and ``g`` is ``h[8]``. The bit positions,
+the mask and the block of a load are release 1.5's. Only their place in the
+memories changes.
+
+.. list-table:: Connections of the two macros in ``lane_bloom``
+   :header-rows: 1
+
+   * - Macro pin
+     - ``u_bloom.u_sram0.u_ram`` (group 0)
+     - ``u_bloom.u_sram1.u_ram`` (group 1)
+   * - ``clk``
+     - the lane clock through ``u_bloom.u_sram0.u_gate``
+     - the lane clock through ``u_bloom.u_sram1.u_gate``
+   * - ``ce_in`` and the gate's enable
+     - ``sram_enable[0]``
+     - ``sram_enable[1]``
+   * - ``we_in``
+     - ``sram_write[0]``
+     - ``sram_write[1]``
+   * - ``addr_in[7:0]``
+     - ``sram_address0``
+     - ``sram_address1``
+   * - ``wd_in[255:0]``
+     - ``entry_data0``, the head of the write buffer
+     - ``entry_data0``
+   * - ``rd_out[255:0]``
+     - ``read0``, compared into ``group_hit[0]``
+     - ``read1``, compared into ``group_hit[1]``
+
+.. list-table:: SRAM enable of release 1.6, registered with the block address
+   :header-rows: 1
+
+   * - Cycle
+     - SRAMs enabled
+   * - A row probes group ``g``
+     - SRAM ``g``
+   * - A block is written to group ``g``
+     - SRAM ``g``, with all 256 bits written
+   * - Neither
+     - none
+
+A cycle can read one macro and write the other. Each chip enable comes
+straight from its register, which is loaded in cycle 6 with the block address
+and also enables the macro's own ``ICGx5`` gate in ``sram_clock_gate``, so the
+gate's enable has nearly a cycle, as in release 1.5. Release 1.5's slice
+enables and their decode are removed.
+
+An unenabled macro gets no clock edge, and its output is treated as unknown.
+The group select takes only the row's group (``group7``), whose macro the row
+read, so it never selects that output. Each group's 256-bit masked compare
+(``group_hit[g]``, every bit of ``rd_out`` or not ``mask7``) stands beside
+its macro's read pins, and the group select follows it. Read, compare and
+select therefore stay in cycles 7 and 8 of the lane pipeline, where cycle 8
+now holds one compare a group in place of four slice compares, and the
+latency is release 1.5's.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The partition keeps release 1.5's outline (113.2 x 103.68 um), pins, pin
+order and grid plan. The two macros stand in the north-east as a mirrored pair
+flush with the east edge. ``u_sram0`` (group 0) is turned MY with its pins
+east, and stands west of ``u_sram1`` (group 1), which is placed R0 with its
+pins west. Both pin edges face one shared channel of 19.44 um, the width of
+release 1.5's two channels together. The macros and the channel are 85.94 um
+wide, against release 1.5's 86.32 um, so the logic region west of them and the
+strip south of them keep their sizes.
+
+Mirroring keeps each pin's height, so the same pin of both macros stands at
+one height across the channel.
+
+.. list-table:: The shared channel, from south to north
+   :header-rows: 1
+
+   * - Height above the macros' south edge
+     - Pins of each macro
+     - In the channel
+   * - 0.05 to 36.77 um
+     - ``rd_out[0]`` to ``rd_out[255]``
+     - both compares, with ``rd_out[i]`` of both groups and mask bit ``i``
+       at one height
+   * - 39.74 to 76.46 um
+     - ``wd_in[0]`` to ``wd_in[255]``
+     - ``entry_data0[i]`` on one straight wire across the channel to
+       ``wd_in[i]`` of both macros, with its hold buffers
+   * - 79.44 to 83.71 um
+     - ``addr_in[7:0]``, ``we_in``, ``ce_in``, ``clk``
+     - the address and enable nets and both clock gates
+
+.. list-table:: Sizes of the partition
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - SRAM area
+     - 8 x 702.2 = 5,618 um2
+     - 2 x 2,793 = 5,586 um2
+   * - Core less the SRAMs
+     - 6,119 um2
+     - 6,151 um2
+   * - Placed standard cells at 52 +- 3%
+     - 2,998 to 3,365 um2
+     - 3,014 to 3,383 um2 (3,198 um2 at 52%)
+   * - Channels beside the SRAM pin edges
+     - two of 9.72 um
+     - one of 19.44 um
+   * - Channel width outside the halos (0.54 um) and keep-outs (2.16 um)
+     - 4.32 um each
+     - 14.04 um
+   * - Signal pins facing a channel
+     - 556 (four macros of 139)
+     - 1,046 (two macros of 523)
+   * - Pins along 84 um of SRAM edge
+     - 278 (two stacked macros), 0.288 um apart
+     - 523, 0.144 um apart
+
+The pins are 1.88 times as dense along the edge as release 1.5's, with one pin
+every three M4 tracks. The floorplan check holds the placed standard-cell area
+within 52 +- 3% of the core less the SRAMs, as in release 1.5. The first
+placement is judged on its global route overflow at adjustment 0 along both
+pin edges on M4 and M6 and in the channel. If the shared channel overflows,
+the macros take two channels of 9.72 um instead, both with their pins west,
+and each group gets its own copy of the write data.
+
+Timing of release 1.6
+~~~~~~~~~~~~~~~~~~~~~
+
+The 10% SRAM derate applies to the new macro's arcs, so its clock to output
+counts 239.8 ps at SS. Before the logic was placed, the read, compare and
+select path was estimated at about +200 ps of slack at SS.
+
+The partition's input budgets are the grade's. Its output budgets take the
+top's share of the output paths measured on the grade's final layouts,
+291 ps, where release 1.1 allowed 260 ps.
+
+.. list-table:: Partition output budgets of release 1.6 (mode ``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Releases 1.1 to 1.5
+     - Release 1.6
+   * - ``col*_ready``, ``sel_ready``
+     - 0 to 634 ps
+     - 0 to 665 ps
+   * - ``res_valid``, ``res_pass``, ``res_offset``
+     - 0 to 594 ps
+     - 0 to 625 ps
+
+The top keeps release 1.5's layout where its own setup, hold and slew in both
+modes and the flat timing hold with release 1.6's partition. Where they do
+not, it is repaired by an ECO from release 1.5's top DEF. Release 1.5's
+rebuilt partition took the top's own hold from +8.8 to +3.9 ps, because its
+views ask up to 24 ps more hold at some inputs. The new partition's hold
+needs are therefore compared with release 1.5's input by input.
+
+Power at the workload (release 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generated Liberty charges each macro's clock pin 1.345 pJ on each rising
+and each falling edge, whatever the word width, which is 3.23 mW for a macro
+clocked in every cycle at 833.3 ps. Release 1.6 saves power by clocking fewer
+macros. The workload runs ``k`` = 8, and lane 7, the lane that probes most,
+makes 1,177 probes and 64 block writes in 1,925 cycles. Release 1.5 clocks on
+average 3.56 slices for a read and four for a write, 2.31 slice-cycles a
+cycle. Release 1.6 clocks one macro for each access, 0.645 accesses a cycle.
+The SRAM clock bench counts the same activity on the RTL, with lane 7's
+macros clocked in 34.8% and 29.8% of its cycles (*Wide SRAM clock bench*,
+"Workload result").
+
+.. list-table:: Power of release 1.6, lane 7's activity
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (run 29)
+     - Release 1.6 (estimate)
+     - Goal
+   * - SRAM clock pins, leakage, other pins
+     - 8.64 mW in all
+     - 2.08, 0.26 and about 0.1 mW, about 2.4 mW in all
+     -
+   * - Rest of the partition
+     - 8.20 mW
+     - 8.20 mW, release 1.5's
+     -
+   * - Partition
+     - 16.84 mW
+     - about 10.6 mW
+     - 12.0 mW
+   * - Block, eight partitions and 7.2 mW of the top's own logic
+     - 141.9 mW
+     - about 92 mW
+     - 104 mW
+
+The saving rests on the generated model, which charges the same energy for a
+clocked cycle whatever the width. A compiled memory would spend more on a
+256-bit access than on a 64-bit one, and only the 2.08 mW on the clock pins
+scales with it. The lane's estimate, 10.64 mW before rounding, reaches the
+12.0 mW goal when that part grows by 1.36 mW. The estimate therefore holds
+while a 256-bit access costs less than 1.65 times a 64-bit one (the
+break-even). If a 256-bit access cost as much as four 64-bit ones, and a
+macro leaked as much as four 256x64 macros, the lane would draw about
+17.7 mW. Every power figure of release 1.6 is an estimate on this model, and a
+compiled memory's views must confirm it (see *Integration notes*, "Release
+1.6: the wide-memory version").
+
+At full rate each macro draws 3.36 mW, its clock pin's 3.23 mW and its
+leakage, which is above the drop analysis's rule of at least 2.0 mW an SRAM
+(2.25 mW at the grade's clock). A drop-only configuration of each level
+therefore reads the static drop with each macro clocked in every cycle,
+against the limits of 1.0% in the partition and 2.0% at the top.
+
 Scan
 ----
 
