@@ -9,7 +9,7 @@ SHELL := /bin/bash
 STAGE := scripts/stage.sh
 STAMPS := $(BUILD_ROOT)/stamps
 
-LANE_FLOW_SCRIPTS := flow/lane_setup.tcl $(SDC_DIR)/mrtf_lane_flow.sdc $(SDC_DIR)/mrtf_lane_func.sdc $(GRADE_INPUTS)
+LANE_FLOW_SCRIPTS := $(LANE_SETUP) $(SDC_DIR)/mrtf_lane_flow.sdc $(SDC_DIR)/mrtf_lane_func.sdc $(GRADE_INPUTS)
 TOP_FLOW_SCRIPTS := flow/top/settings.tcl $(SDC_DIR)/mrtf_top_func.sdc $(SDC_DIR)/mrtf_top_shift.sdc $(GRADE_INPUTS)
 LANE_DEF := $(LANE_BUILD)/5_place/5_place.def
 TOP_DEF := $(TOP_BUILD)/7_place.def
@@ -56,9 +56,11 @@ lane-place: lane-synth
 	@previous=$(LANE_BUILD)/synth.v; number=1; \
 	for stage in $(LANE_STAGES); do \
 		name=$${number}_$$stage; \
+		script=flow/lane_$$stage.tcl; \
+		[ $$stage != floorplan ] || script=$(LANE_FLOORPLAN); \
 		mkdir -p $(LANE_BUILD)/$$name; \
-		$(STAGE) $(STAMPS)/lane_$$name "$(LANE_FLOW_SCRIPTS) flow/lane_$$stage.tcl $$previous" \
-			"$(PNR_LANE) flow/lane_$$stage.tcl > $(LANE_BUILD)/$$name/$$name.log 2>&1"; \
+		$(STAGE) $(STAMPS)/lane_$$name "$(LANE_FLOW_SCRIPTS) $$script $$previous" \
+			"$(call LANE_STAGE_RUN,$$script) > $(LANE_BUILD)/$$name/$$name.log 2>&1"; \
 		previous=$(LANE_BUILD)/$$name/$$name.odb; number=$$((number + 1)); \
 	done
 

@@ -31,12 +31,35 @@ LANE_RTL     := $(addprefix build/lp/src/rtl/,mrtf_lane.v lane_config.v lane_ing
                 clock_gate.v sram_clock_gate.v)
 # the release's own clock tree step, which keeps each SRAM behind its gate
 LANE_CTS     := flow/lp/cts.tcl
+else ifeq ($(GRADE),wide)
+# release 1.6, the wide-memory version of release 1.5: its RTL with the wide-memory patch, two
+# fakeram7_256x256 a lane in release 1.5's outline, with the constraints, setup, floorplan and clock tree
+# step of its own
+BUILD_ROOT   := build/wide
+SDC_DIR      := constraints/wide
+GRADE_NAME   := _wide
+PLATFORM_DIR := build/kit
+export LANE_CORE_HEIGHT := 103.68
+export LANE_SRAM := fakeram7_256x256
+LANE_RTL     := $(addprefix build/wide/src/rtl/,mrtf_lane.v lane_config.v lane_ingress.v lane_align.v lane_keys.v \
+                key_normalize.v lane_hash.v lane_minmax.v lane_bloom.v lane_result.v skid_buffer.v bloom_sram.v \
+                clock_gate.v sram_clock_gate.v)
+LANE_SETUP   := flow/wide/setup.tcl
+LANE_FLOORPLAN := flow/wide/floorplan.tcl
+LANE_CTS     := flow/wide/cts.tcl
+# The placement stages source release 1.0's setup, so the runner gives them the release's own.
+LANE_STAGE_RUN = LANE_SETUP=$(LANE_SETUP) LANE_STAGE_SCRIPT=$(1) $(PNR_LANE) flow/wide/stage.tcl
 else
-$(error GRADE is empty for release 1.0, 1200 for the 1.2 GHz grade or lp for release 1.5, not '$(GRADE)')
+$(error GRADE is empty for release 1.0, 1200 for the 1.2 GHz grade, lp for release 1.5 or wide for release 1.6, \
+    not '$(GRADE)')
 endif
 
-# the clock tree step of the partition, chosen by release
-LANE_CTS     ?= flow/lane_cts.tcl
+# the setup, floorplan and clock tree step of the partition, chosen by release
+LANE_SETUP     ?= flow/lane_setup.tcl
+LANE_FLOORPLAN ?= flow/lane_floorplan.tcl
+LANE_CTS       ?= flow/lane_cts.tcl
+# the command of a placement stage: $(call LANE_STAGE_RUN,SCRIPT)
+LANE_STAGE_RUN ?= $(PNR_LANE) $(1)
 
 # sign-off configurations and layout pictures of the grade
 CONFIG_LANE  := mrtf_lane$(GRADE_NAME)
@@ -49,6 +72,9 @@ lane-synth top-synth: kit
 else ifeq ($(GRADE),lp)
 GRADE_INPUTS := mk/grade.mk scripts/kit_update.py $(PLATFORM_DIR)/banned_cells.txt
 lane-synth: kit lp-src
+else ifeq ($(GRADE),wide)
+GRADE_INPUTS := mk/grade.mk scripts/kit_update.py $(PLATFORM_DIR)/banned_cells.txt flow/wide/stage.tcl
+lane-synth: kit wide-src
 else
 GRADE_INPUTS :=
 endif

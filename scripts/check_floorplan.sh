@@ -42,7 +42,7 @@ selftest() {
     # The spare copies take the cell sizes from the same kit LEFs that the check reads.
     local lef="${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}/lef"
     if ! python3 scripts/make_bad_floorplan.py "$good" "$bad_dir" \
-        "$lef"/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef "$lef/fakeram_256x64.lef"; then
+        "$lef"/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef "$lef/${FLOORPLAN_SRAM:-fakeram_256x64}.lef"; then
         echo "floorplan check self-test: 0 passed, 1 failed"
         return 1
     fi

@@ -13,7 +13,15 @@ set platform_dir [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platfo
 switch $level {
     lane {
         set def_file [setting FLOORPLAN_DEF $root/build/flow/mrtf_lane/5_place/5_place.def]
-        set flow_files [glob -nocomplain $root/flow/lane_*.tcl]
+        # A release with other SRAMs names their master, their orientations by index, the rows they stand
+        # in and the flow scripts that place them, its own first.
+        set sram_master [setting FLOORPLAN_SRAM fakeram_256x64]
+        set sram_orients [setting FLOORPLAN_SRAM_ORIENTS {MY R0 MY R0 R180 MX R180 MX}]
+        set sram_rows [setting FLOORPLAN_SRAM_ROWS 2]
+        set flow_files {}
+        foreach pattern [setting FLOORPLAN_FLOW_FILES {flow/lane_*.tcl}] {
+            lappend flow_files {*}[lsort [glob -nocomplain $root/$pattern]]
+        }
         set layer_limit M6
     }
     top {
@@ -62,7 +70,7 @@ proc flow_values {pattern} {
     global flow_files
     if {![llength $flow_files]} { error "no flow scripts found" }
     set values {}
-    foreach path [lsort $flow_files] {
+    foreach path $flow_files {
         set handle [open $path]
         set text [read $handle]
         close $handle
@@ -490,7 +498,7 @@ proc check_keepouts {halo_x halo_y} {
 set required_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach tag {L R SL} { lappend required_files $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }
 if {$level eq "lane"} {
-    lappend required_files $platform_dir/lef/fakeram_256x64.lef
+    lappend required_files $platform_dir/lef/$sram_master.lef
 } else {
     lappend required_files $lane_lef
 }
@@ -574,17 +582,25 @@ if {$level eq "lane"} {
 
     # SRAMs
     set srams {}
+    set sram_count [llength $sram_orients]
     check sram_place {
         set srams {}
         foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-            if {![regexp {^u_bloom\.u_sram([0-7])\.} [$inst getName] -> index]} { error "unexpected SRAM [$inst getName]" }
+            set master [$inst getMaster]
+            if {![$master isBlock]} continue
+            if {[$master getName] ne $sram_master} { error "macro [$inst getName] is a [$master getName], not a $sram_master" }
+            if {![regexp {^u_bloom\.u_sram(\d+)\.} [$inst getName] -> index] || $index >= $sram_count} {
+                error "unexpected SRAM [$inst getName]"
+            }
             dict set srams $index $inst
         }
-        if {[dict size $srams] != 8} { error "[dict size $srams] of 8 SRAMs u_bloom.u_sram0 to 7" }
+        if {[dict size $srams] != $sram_count} {
+            error "[dict size $srams] of $sram_count SRAMs u_bloom.u_sram0 to [expr {$sram_count - 1}]"
+        }
+        set columns [expr {$sram_count / $sram_rows}]
         set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
         set boxes {}
-        foreach index {0 1 2 3 4 5 6 7} {
+        for {set index 0} {$index < $sram_count} {incr index} {
             set inst [dict get $srams $index]
             set box [$inst getBBox]
             if {[$inst getPlacementStatus] ni {FIXED LOCKED FIRM PLACED}} { error "[$inst getName] is not placed" }
@@ -594,38 +610,62 @@ if {$level eq "lane"} {
             if {[$box xMin] <= 20000} { error "[$inst getName] at x [um [$box xMin]] um stands in the logic strip" }
             dict set boxes $index [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
-        foreach index {1 2 3} {
-            if {[lindex [dict get $boxes $index] 1] != [lindex [dict get $boxes 0] 1]} { error "group 0 SRAMs are not in one row" }
-            if {[lindex [dict get $boxes [expr {$index + 4}]] 1] != [lindex [dict get $boxes 4] 1]} { error "group 1 SRAMs are not in one row" }
-        }
-        foreach index {0 1 2 3} {
-            if {[lindex [dict get $boxes $index] 0] != [lindex [dict get $boxes [expr {$index + 4}]] 0]} {
-                error "u_sram$index and u_sram[expr {$index + 4}] are not in one column"
+        # SRAM row * columns + column stands in that row and column, the rows stacked from the south.
+        for {set row 0} {$row < $sram_rows} {incr row} {
+            set first [expr {$row * $columns}]
+            for {set column 1} {$column < $columns} {incr column} {
+                set index [expr {$first + $column}]
+                if {[lindex [dict get $boxes $index] 1] != [lindex [dict get $boxes $first] 1]} { error "group $row SRAMs are not in one row" }
+                if {[lindex [dict get $boxes $index] 0] <= [lindex [dict get $boxes [expr {$index - 1}]] 0]} {
+                    error "u_sram$index is not east of u_sram[expr {$index - 1}]"
+                }
             }
         }
-        set group0_top [lindex [dict get $boxes 0] 3]
-        set group1_bottom [lindex [dict get $boxes 4] 1]
-        set group1_top [lindex [dict get $boxes 4] 3]
-        if {$group1_bottom < $group0_top} { error "group 1 does not stand above group 0" }
-        if {$group1_bottom - $group0_top > 2 * $row_height} { error "groups are [um [expr {$group1_bottom - $group0_top}]] um apart" }
-        if {[$core yMax] - $group1_top > 2 * $row_height} { error "SRAM block ends [um [expr {[$core yMax] - $group1_top}]] um below the core top" }
+        for {set row 1} {$row < $sram_rows} {incr row} {
+            for {set column 0} {$column < $columns} {incr column} {
+                set index [expr {$row * $columns + $column}]
+                if {[lindex [dict get $boxes $column] 0] != [lindex [dict get $boxes $index] 0]} {
+                    error "u_sram$column and u_sram$index are not in one column"
+                }
+            }
+            set below_top [lindex [dict get $boxes [expr {($row - 1) * $columns}]] 3]
+            set bottom [lindex [dict get $boxes [expr {$row * $columns}]] 1]
+            if {$bottom < $below_top} { error "group $row does not stand above group [expr {$row - 1}]" }
+            if {$bottom - $below_top > 2 * $row_height} { error "groups are [um [expr {$bottom - $below_top}]] um apart" }
+        }
+        set top [lindex [dict get $boxes [expr {$sram_count - 1}]] 3]
+        if {[$core yMax] - $top > 2 * $row_height} { error "SRAM block ends [um [expr {[$core yMax] - $top}]] um below the core top" }
         set east [tcl::mathfunc::max {*}[lmap {index box} $boxes {lindex $box 2}]]
         set west [tcl::mathfunc::min {*}[lmap {index box} $boxes {lindex $box 0}]]
         if {[$core xMax] - $east > 2 * $row_height} { error "SRAM block ends [um [expr {[$core xMax] - $east}]] um west of the core edge" }
-        format "8 SRAMs from x %s, group 0 at y %s, group 1 at y %s to %s of %s um" \
-            [um $west] [um [lindex [dict get $boxes 0] 1]] [um $group1_bottom] [um $group1_top] [um [$core yMax]]
+        if {$sram_rows == 1} {
+            format "%d SRAMs from x %s in one row at y %s to %s of %s um" $sram_count [um $west] \
+                [um [lindex [dict get $boxes 0] 1]] [um $top] [um [$core yMax]]
+        } else {
+            set figure [format "%d SRAMs from x %s" $sram_count [um $west]]
+            for {set row 0} {$row < $sram_rows} {incr row} {
+                append figure [format ", group %d at y %s" $row [um [lindex [dict get $boxes [expr {$row * $columns}]] 1]]]
+            }
+            append figure [format " to %s of %s um" [um $top] [um [$core yMax]]]
+        }
     }
 
-    # Columns 0 and 2 are mirrored to face columns 1 and 3 across the compare channels, and
-    # group 1 is flipped so that both groups' address and control pins meet at the row boundary.
+    # The orientations are the release's. In release 1.0's floorplan columns 0 and 2 are mirrored to face
+    # columns 1 and 3 across the compare channels, and group 1 is flipped so that both groups' address and
+    # control pins meet at the row boundary.
     check sram_orient {
-        set wanted {0 MY 1 R0 2 MY 3 R0 4 R180 5 MX 6 R180 7 MX}
-        if {[dict size $srams] != 8} { error "SRAMs not found" }
-        dict for {index orient} $wanted {
+        if {[dict size $srams] != $sram_count} { error "SRAMs not found" }
+        set rows {}
+        for {set row 0} {$row < $sram_rows} {incr row} {
+            set columns [expr {$sram_count / $sram_rows}]
+            lappend rows [lrange $sram_orients [expr {$row * $columns}] [expr {($row + 1) * $columns - 1}]]
+        }
+        for {set index 0} {$index < $sram_count} {incr index} {
             set inst [dict get $srams $index]
+            set orient [lindex $sram_orients $index]
             if {[$inst getOrient] ne $orient} { error "[$inst getName] is [$inst getOrient], not $orient" }
         }
-        return "MY R0 MY R0 over R180 MX R180 MX"
+        return [join $rows " over "]
     }
 
     check keepout {

@@ -16,7 +16,8 @@ LOGIC_GROUPS = {"INVBUF": "220122", "SIMPLE": "211120", "AO": "211120", "OA": "2
 SEQUENTIAL_DATE = "220123"
 TECH_LEF = "asap7_tech_1x_201209.lef"
 CELL_LEFS = tuple(f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL"))
-SRAM = "fakeram_256x64"
+# SRAMs whose views the kit carries as installed: release 1.0 to 1.5 and release 1.6
+SRAMS = ("fakeram_256x64", "fakeram7_256x256")
 
 # wire capacitance factors of the update, 1.00 on the layers not named
 CAPACITANCE_FACTORS = {"M1": 1.10, "M2": 1.10, "M3": 1.10, "M4": 1.06, "M5": 1.06, "M6": 1.06, "M7": 1.06}
@@ -307,9 +308,13 @@ def main():
         banned.update(removed)
         print(f"kit: {name}: {len(removed)} banned macros removed")
 
-    # keep the SRAM's views and the cells' GDS as installed
-    link(platform / "lib" / "NLDM" / f"{SRAM}.lib", lib_out / f"{SRAM}.lib")
-    link(platform / "lef" / f"{SRAM}.lef", lef_out / f"{SRAM}.lef")
+    # keep the SRAMs' views and the cells' GDS as installed
+    for sram in SRAMS:
+        for view in (platform / "lib" / "NLDM" / f"{sram}.lib", platform / "lef" / f"{sram}.lef"):
+            if not view.exists():
+                sys.exit(f"kit: missing {view}")
+        link(platform / "lib" / "NLDM" / f"{sram}.lib", lib_out / f"{sram}.lib")
+        link(platform / "lef" / f"{sram}.lef", lef_out / f"{sram}.lef")
     link(platform / "gds", out / "gds")
 
     # scale the wire capacitance

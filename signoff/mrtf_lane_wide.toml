@@ -1,10 +1,11 @@
 # Probe-lane partition, release 1.6: the wide-memory version of the 1.2 GHz grade, on the updated kit
 include = ["signoff/mrtf_lane_wide.limits.toml", "signoff/mrtf_lane.common.toml",
-           "signoff/mrtf_lane_1200.budgets.toml", "signoff/kit_update.toml"]
+           "signoff/mrtf_lane_wide.budgets.toml", "signoff/kit_update.toml"]
 design = "designs/mrtf_lane_wide.json"
 
-# Release 1.5's RTL and bench with the wide-memory patch, which changes only the RTL; release 1.5's
-# constraints and budgets. The layout is release 1.6's own, with spare islands by release 1.3's stage.
+# Release 1.5's RTL and bench with the wide-memory patch, which changes only the RTL; constraints of its
+# own that derate the new macro, and output budgets with the top's measured 291 ps share. The layout is
+# release 1.6's own, with spare islands by release 1.3's stage.
 [vars]
 kit = "build/kit"
 synth = "build/wide/flow/mrtf_lane/synth.v"
