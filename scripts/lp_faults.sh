@@ -65,7 +65,7 @@ check() {
     while read -r line; do
         run=$(echo "$line" | sed -n 's/^clock bench rtl, run \([^:]*\): .*/\1/p')
         bench=$(echo "$line" | sed -n 's/.*: testbench \([A-Z]*\), .*/\1/p')
-        clock=$(echo "$line" | sed -n 's/.*, clock checks \([A-Z]*\) .*/\1/p')
+        clock=$(echo "$line" | sed -n 's/.*, clock checks \([A-Z]*\)[ ,].*/\1/p')
         played=$((played + 1))
         if [ -z "$run" ] || [ -z "$bench" ] || [ -z "$clock" ]; then
             broken_runs+=("unparsed")
