@@ -60,6 +60,15 @@ HANDOFF_LP_LANE_GDS ?= build/lp/spare/mrtf_lane/mrtf_lane.gds
 HANDOFF_LP_TOP      ?= build/lp/mrtf_top/mrtf_top
 HANDOFF_LP_TOP_GDS  ?= build/lp/mrtf_top/mrtf_top.gds
 
+# release 1.6: the partition built anew with its spare islands, release 1.5's top with its GDS merged in
+HANDOFF_WIDE_KIT         ?= build/kit
+HANDOFF_WIDE_SDC_DIR     ?= constraints/wide
+HANDOFF_WIDE_TOP_SDC_DIR ?= constraints/1200
+HANDOFF_WIDE_LANE        ?= build/wide/spare/mrtf_lane/mrtf_lane
+HANDOFF_WIDE_LANE_GDS    ?= build/wide/spare/mrtf_lane/mrtf_lane.gds
+HANDOFF_WIDE_TOP         ?= build/wide/mrtf_top/mrtf_top
+HANDOFF_WIDE_TOP_GDS     ?= build/wide/mrtf_top/mrtf_top.gds
+
 # $(call HANDOFF_LEVEL,PHASE,DESIGN,DATABASE WITHOUT .odb,GDS,KIT[,CONSTRAINT FOLDER])
 # The top is timed with the partition views of the same phase.
 HANDOFF_LEVEL = HANDOFF_DB=$(3).odb HANDOFF_DEF=$(3).def HANDOFF_GDS=$(4) HANDOFF_KIT=$(5) \
@@ -70,7 +79,7 @@ HANDOFF_LEVEL = HANDOFF_DB=$(3).odb HANDOFF_DEF=$(3).def HANDOFF_GDS=$(4) HANDOF
 .PHONY: handoff handoff-pre handoff-post handoff-pre-lane handoff-pre-top handoff-post-lane handoff-post-top \
 	handoff-1200 handoff-1200-lane handoff-1200-top handoff-str8 handoff-str8-lane handoff-str8-top \
 	handoff-spare handoff-spare-lane handoff-spare-top handoff-keybits handoff-keybits-lane handoff-keybits-top \
-	handoff-lp handoff-lp-lane handoff-lp-top \
+	handoff-lp handoff-lp-lane handoff-lp-top handoff-wide handoff-wide-lane handoff-wide-top \
 	handoff-selftest
 
 handoff: handoff-pre handoff-post handoff-1200 handoff-str8 handoff-spare handoff-keybits handoff-lp
@@ -142,6 +151,20 @@ handoff-lp-lane: lp-lane-gds lp-check
 handoff-lp-top: handoff-lp-lane lp-top-gds
 	$(call HANDOFF_LEVEL,lp,mrtf_top,$(HANDOFF_LP_TOP),$(HANDOFF_LP_TOP_GDS),$(HANDOFF_LP_KIT),$(HANDOFF_LP_SDC_DIR))
 	cp $(HANDOFF_LP_TOP)_spares.tsv $(HANDOFF_OUT)/lp/mrtf_top/mrtf_top_spares.tsv
+
+# release 1.6's steps run through the release's router, which gives the hand-off script its SRAM
+handoff-wide: handoff-wide-top
+
+handoff-wide-lane handoff-wide-top: HANDOFF_TOOLS = HANDOFF_ROUTER=flow/wide/handoff_router.sh \
+	WIDE_HANDOFF_ROUTER='$(HANDOFF_ROUTER)' HANDOFF_STA='$(HANDOFF_STA)'
+
+handoff-wide-lane: wide-lane-gds wide-check
+	$(call HANDOFF_LEVEL,wide,mrtf_lane,$(HANDOFF_WIDE_LANE),$(HANDOFF_WIDE_LANE_GDS),$(HANDOFF_WIDE_KIT),$(HANDOFF_WIDE_SDC_DIR))
+	cp $(HANDOFF_WIDE_LANE)_spares.tsv $(HANDOFF_OUT)/wide/mrtf_lane/mrtf_lane_spares.tsv
+
+handoff-wide-top: handoff-wide-lane wide-top-gds
+	$(call HANDOFF_LEVEL,wide,mrtf_top,$(HANDOFF_WIDE_TOP),$(HANDOFF_WIDE_TOP_GDS),$(HANDOFF_WIDE_KIT),$(HANDOFF_WIDE_TOP_SDC_DIR))
+	cp $(HANDOFF_WIDE_TOP)_spares.tsv $(HANDOFF_OUT)/wide/mrtf_top/mrtf_top_spares.tsv
 
 # the constraints check on bad inputs, written from the partition's hand-off before the ECO
 handoff-selftest:

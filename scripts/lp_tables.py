@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power and timing tables of release 1.5 against release 1.4"""
+"""Power and timing tables of a release against the one before it"""
 import argparse
 import json
 import re
@@ -11,6 +11,8 @@ KINDS = ("internal", "switching", "leakage")
 SRAMS = 8
 # release 1.4's power of one SRAM, clocked in every cycle
 SRAM_UNGATED_MW = 3.37
+BASE_NAME = "Release 1.4"
+NEW_NAME = "Release 1.5"
 
 
 def figures(folder):
@@ -65,7 +67,14 @@ def main():
     parser.add_argument("--top-drop", required=True)
     parser.add_argument("--top-drop-config", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--base-name", default=BASE_NAME, help="the release measured against")
+    parser.add_argument("--new-name", default=NEW_NAME)
+    parser.add_argument("--srams", type=int, default=SRAMS, help="SRAMs in the new release's partition")
+    parser.add_argument("--sram-full-mw", type=float, default=SRAM_UNGATED_MW,
+                        help="power of one SRAM clocked in every cycle, which the drop runs add")
     args = parser.parse_args()
+    base, new = args.base_name.lower(), args.new_name.lower()
+    header = f"| Figure | {args.base_name} | {args.new_name} | Change |"
 
     lane_before = figures(args.lane_before)
     lane_after = figures(args.lane_after)
@@ -74,7 +83,7 @@ def main():
 
     # partition power by group and kind
     lines += ["Partition power on lane 7's activity (mW)", "",
-              "| Figure | Release 1.4 | Release 1.5 | Change |", "|---|---|---|---|"]
+              header, "|---|---|---|---|"]
     for name in ("power",) + GROUPS + KINDS:
         key = f"{name}_power_mw" if name != "power" else "power_mw"
         lines.append(row(name, need(lane_before, key, args.lane_before), need(lane_after, key, args.lane_after)))
@@ -86,13 +95,13 @@ def main():
     lane_power_before = need(lane_before, "power_mw", args.lane_before)
     if not match or abs(float(match.group(1)) - lane_power_before) > 0.0005:
         sys.exit(f"power table: FAIL {args.top_before_config} must give each lane {lane_power_before:.3f} mW, "
-                 f"release 1.4's partition power of {args.lane_before}")
+                 f"{base}'s partition power of {args.lane_before}")
     lines += ["", "Block power on lane 7's activity, eight partitions and the top's own logic (mW)", "",
-              "| Figure | Release 1.4 | Release 1.5 | Change |", "|---|---|---|---|"]
+              header, "|---|---|---|---|"]
     for name in ("power",) + GROUPS + KINDS:
         key = f"{name}_power_mw" if name != "power" else "power_mw"
         lines.append(row(name, need(top_before, key, args.top_before), need(top_after, key, args.top_after)))
-    print(f"power table: partition {lane_power_before:.2f} mW in release 1.4, "
+    print(f"power table: partition {lane_power_before:.2f} mW in {base}, "
           f"{need(lane_after, 'power_mw', args.lane_after):.2f} mW now; block "
           f"{need(top_before, 'power_mw', args.top_before):.1f} mW, {need(top_after, 'power_mw', args.top_after):.1f} mW now")
 
@@ -103,15 +112,15 @@ def main():
     match = re.search(r"^macro_mw\.mrtf_lane\s*=\s*([\d.]+)", config, re.M)
     if not match:
         sys.exit(f"power table: FAIL no macro_mw.mrtf_lane in {args.top_drop_config}")
-    # the partition with every SRAM at release 1.4's ungated power and its own logic
+    # the partition with every SRAM clocked in every cycle and its own logic
     full_rate = (need(lane_after, "power_mw", args.lane_after) - need(lane_after, "macro_power_mw", args.lane_after)
-                 + SRAMS * SRAM_UNGATED_MW)
+                 + args.srams * args.sram_full_mw)
     if full_rate > float(match.group(1)):
-        sys.exit(f"power table: FAIL the partition with its SRAMs at {SRAM_UNGATED_MW} mW draws {full_rate:.3f} mW, "
+        sys.exit(f"power table: FAIL the partition with its SRAMs at {args.sram_full_mw} mW draws {full_rate:.3f} mW, "
                  f"more than the {match.group(1)} mW that {args.top_drop_config} gives each lane")
     print(f"power table: each lane draws {match.group(1)} mW in the top's drop run, against {full_rate:.3f} mW "
-          f"for release 1.5's partition with its SRAMs at {SRAM_UNGATED_MW} mW")
-    lines += ["", "Static drop (%)", "", "| Level | Workload | Each SRAM at least 3.37 mW |", "|---|---|---|",
+          f"for {new}'s partition with its SRAMs at {args.sram_full_mw} mW")
+    lines += ["", "Static drop (%)", "", f"| Level | Workload | Each SRAM at least {args.sram_full_mw} mW |", "|---|---|---|",
               f"| partition | {need(lane_after, 'ir_drop_pct', args.lane_after):.3f} | {need(lane_drop, 'ir_drop_pct', args.lane_drop):.3f} |",
               f"| top | {need(top_after, 'ir_drop_pct', args.top_after):.3f} | {need(top_drop, 'ir_drop_pct', args.top_drop):.3f} |"]
 
@@ -121,7 +130,7 @@ def main():
     flat_before = flat(args.flat_before)
     flat_after = flat(args.flat_after)
     lines += ["", "Timing (ps), setup at SS and hold at FF, both modes", "",
-              "| Figure | Release 1.4 | Release 1.5 | Change |", "|---|---|---|---|"]
+              header, "|---|---|---|---|"]
     for label, before, after in (("partition", lane_slack, lane_after), ("top", top_slack, top_after)):
         for kind in ("setup", "hold"):
             key = f"{kind}_slack_ns"

@@ -2,7 +2,8 @@
 # Sourced by the scripts/signoff_*.sh targets: space_check NAME GB before the first step, space_report at the end.
 
 # sizes of each target's build folder with its release bars, from runs 19 to 29, in GB
-declare -A RUN_SIZE_GB=([1066]=24 [1200]=16 [str8]=18 [spare]=20 [keybits]=22 [lp]=24)
+# Release 1.6 has no whole run yet, and is given release 1.5's size.
+declare -A RUN_SIZE_GB=([1066]=24 [1200]=16 [str8]=18 [spare]=20 [keybits]=22 [lp]=24 [wide]=24)
 RUN_MARGIN_GB=5
 
 # Stop before the first step when the build folder's file system cannot hold the target.

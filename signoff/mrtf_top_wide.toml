@@ -19,7 +19,7 @@ start = "build/lp/mrtf_top/mrtf_top.def"
 
 # The final DEF is release 1.5's byte for byte, so the command would take the start for the final layout
 # itself. It compares the start with files.odb instead: the final layout written by the command's own
-# layout tool from the final DEF, which must write back that DEF byte for byte.
+# layout tool from the final DEF, which writes back that DEF byte for byte (make wide-top-odb).
 [files]
 synth = "$synth"
 def = "$def"
