@@ -18,7 +18,8 @@ foreach vt {L R SL} tag {LVT RVT SLVT} {
     }
 }
 read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+# A release with another SRAM names it in LANE_SRAM.
+read_liberty $lib_dir/[expr {[info exists ::env(LANE_SRAM)] ? $::env(LANE_SRAM) : "fakeram_256x64"}].lib
 
 # bar cells
 # Bar every xp33 cell and every SLVT flop, as the kit update will. DFFHQx4 has Q where
