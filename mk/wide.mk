@@ -14,3 +14,4 @@ wide-src:
 	$(STAGE) $(WIDE_STAMPS)/src "$(WIDE_SOURCES)" "scripts/wide_source.sh > $(WIDE_ROOT)/src.log 2>&1"
 include mk/wide_bench.mk
 include mk/wide_layout.mk
+include tools/wide_equiv.mk
