@@ -213,6 +213,22 @@ wide-check-selftest: wide-lane
 	PNR_CMD="$(PNR_ECO)" SPARE_CHECK_DB=$(WIDE_LANE_DIR)/mrtf_lane.odb SPARE_CHECK_LEVEL=lane \
 		SPARE_SELFTEST_DIR=$(WIDE_ROOT)/check_selftest scripts/spare_check_selftest.sh
 
+# scan shift, reset X check and their self-tests on the final layouts, with release 1.6's SRAM model and RTL
+# The Makefile's targets name release 1.0's placement as a prerequisite, which these checks never read, so it
+# is not remade here.
+WIDE_OWN_CHECKS = -o lane-place -o top-place OWN_BUILD=$(WIDE_ROOT)/own-checks \
+	SCAN_LANE_NETLIST=$(WIDE_LANE_DIR)/mrtf_lane.v SCAN_TOP_DB=$(WIDE_TOP_DIR)/mrtf_top.odb \
+	SRAM_MODEL=sim/fakeram7_256x256.v RTL_DIR=$(WIDE_SRC)/rtl
+.PHONY: wide-scan-shift wide-xcheck wide-selftest-own
+wide-scan-shift:
+	$(MAKE) --no-print-directory scan-shift $(WIDE_OWN_CHECKS)
+
+wide-xcheck:
+	$(MAKE) --no-print-directory xcheck-netlist $(WIDE_OWN_CHECKS)
+
+wide-selftest-own: wide-src
+	$(MAKE) --no-print-directory selftest-own $(WIDE_OWN_CHECKS)
+
 # the sign-off command on both levels, the drop with each macro clocked in every cycle, and the release bars
 wide-lane-signoff: wide-src lp-lane wide-lane-gds wide-lane-views
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_wide.toml --out build/signoff/mrtf_lane_wide $(SIGNOFF_FLAGS)
@@ -241,11 +257,18 @@ wide-before-top: lp-src keybits-ref lp-top-gds lp-top-odb
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_wide_base.toml --only slack,power --out $(WIDE_ROOT)/before/top
 
 # the power and timing tables against release 1.5
+# The runs of release 1.6 default to those of make signoff-wide, and can be named to read runs of groups.
+WIDE_LANE_RUN      ?= build/signoff/mrtf_lane_wide
+WIDE_TOP_RUN       ?= build/signoff/mrtf_top_wide
+WIDE_LANE_DROP_RUN ?= build/signoff/mrtf_lane_wide_drop
+WIDE_TOP_DROP_RUN  ?= build/signoff/mrtf_top_wide_drop
+WIDE_FLAT_RUN      ?= $(WIDE_ROOT)/flat
+WIDE_TABLES        ?= $(WIDE_ROOT)/tables.md
 wide-tables:
 	python3 scripts/lp_tables.py --base-name "Release 1.5" --new-name "Release 1.6" --srams 2 --sram-full-mw 3.36 \
-		--lane-before $(WIDE_ROOT)/before/lane --lane-after build/signoff/mrtf_lane_wide \
+		--lane-before $(WIDE_ROOT)/before/lane --lane-after $(WIDE_LANE_RUN) \
 		--top-before $(WIDE_ROOT)/before/top --top-before-config signoff/mrtf_top_wide_base.toml \
-		--top-after build/signoff/mrtf_top_wide --lane-slack-before $(WIDE_ROOT)/before/lane \
-		--top-slack-before $(WIDE_ROOT)/before/top --flat-before $(WIDE_ROOT)/before/flat --flat-after $(WIDE_ROOT)/flat \
-		--lane-drop build/signoff/mrtf_lane_wide_drop --top-drop build/signoff/mrtf_top_wide_drop \
-		--top-drop-config signoff/mrtf_top_wide_drop.toml --out $(WIDE_ROOT)/tables.md
+		--top-after $(WIDE_TOP_RUN) --lane-slack-before $(WIDE_ROOT)/before/lane \
+		--top-slack-before $(WIDE_ROOT)/before/top --flat-before $(WIDE_ROOT)/before/flat --flat-after $(WIDE_FLAT_RUN) \
+		--lane-drop $(WIDE_LANE_DROP_RUN) --top-drop $(WIDE_TOP_DROP_RUN) \
+		--top-drop-config signoff/mrtf_top_wide_drop.toml --out $(WIDE_TABLES)

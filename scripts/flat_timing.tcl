@@ -18,6 +18,9 @@ set out_dir [setting FLAT_OUT]
 set lanes [setting FLAT_LANES 8]
 set lib_dir [setting FLAT_LIB_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM]
 set path_count [setting FLAT_PATHS 5]
+set sram [setting FLAT_SRAM fakeram_256x64]
+set sram_lib [setting FLAT_SRAM_LIB $lib_dir/$sram.lib]
+set lane_srams [setting FLAT_LANE_SRAMS 8]
 set label "flat $mode $corner"
 file mkdir $out_dir
 
@@ -47,7 +50,7 @@ proc finish {{figures {}}} {
 }
 
 # check the inputs
-foreach file [list $lane_netlist $top_netlist $sdc_file $lib_dir/fakeram_256x64.lib] {
+foreach file [list $lane_netlist $top_netlist $sdc_file $sram_lib] {
     if {![file readable $file]} { lappend problems "missing $file" }
 }
 set spef_files [list $top_spef $lane_spef]
@@ -78,7 +81,11 @@ close $copy
 unset text
 puts "flat: $seq_name with $gate_conditions clock gate conditions dropped"
 read_liberty $out_dir/lib/$seq_name
-read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $sram_lib
+if {![llength [get_lib_cells -quiet */$sram]]} {
+    lappend problems "$sram_lib holds no $sram"
+    finish
+}
 
 # link the top with the partition as a module
 puts "flat: reading $lane_netlist and $top_netlist ([elapsed])"
@@ -110,10 +117,29 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
         lappend unlinked "u_lane$lane is not a linked mrtf_lane module"
     }
 }
-set srams [llength [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]]
-puts "flat: $cells timed cells, $srams of them SRAMs, [llength $unlinked] unlinked"
+set srams [get_cells -hierarchical -filter "ref_name == $sram" *]
+puts "flat: $cells timed cells, [llength $srams] of them SRAMs, [llength $unlinked] unlinked"
 foreach name [lrange $unlinked 0 9] { puts "flat: unlinked $name" }
 if {[llength $unlinked]} { lappend problems "[llength $unlinked] unlinked instances" }
+
+# count the SRAMs of each lane
+# Stop unless each lane holds exactly FLAT_LANE_SRAMS of them and the top none, since the constraints derate
+# this master only.
+set owners [dict create]
+foreach inst $srams {
+    set owner [expr {[regexp {^(u_lane\d+)/} [get_full_name $inst] -> lane] ? $lane : "top"}]
+    dict incr owners $owner
+}
+set wrong {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set found [expr {[dict exists $owners u_lane$lane] ? [dict get $owners u_lane$lane] : 0}]
+    if {$found != $lane_srams} { lappend wrong "u_lane$lane has $found" }
+}
+if {[dict exists $owners top]} { lappend wrong "top has [dict get $owners top]" }
+if {[llength $wrong]} {
+    lappend problems "not $lane_srams $sram in every lane ([join $wrong {, }])"
+    finish
+}
 
 # read the parasitics, the partition's once for every copy
 puts "flat: reading $top_spef ([elapsed])"

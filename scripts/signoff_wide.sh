@@ -80,20 +80,23 @@ step lane_drop make wide-lane-drop
     step floorplan_top env FLOORPLAN_CHECK_DIR=$own/floorplan FLOORPLAN_LANE_LEF=$top/views/mrtf_lane.lef \
         scripts/check_floorplan.sh top $top/mrtf_top.def
     step floorplan_selftest make wide-check-floorplan-selftest
-    step scan_shift make scan-shift OWN_BUILD=$own SCAN_LANE_NETLIST=$lane/mrtf_lane.v SCAN_TOP_DB=$top/mrtf_top.odb
-    step xcheck make xcheck-netlist OWN_BUILD=$own SCAN_LANE_NETLIST=$lane/mrtf_lane.v SCAN_TOP_DB=$top/mrtf_top.odb
-    step own_selftest make selftest-own OWN_BUILD=$own SCAN_LANE_NETLIST=$lane/mrtf_lane.v SCAN_TOP_DB=$top/mrtf_top.odb
+    step scan_shift make wide-scan-shift
+    step xcheck make wide-xcheck
+    step own_selftest make wide-selftest-own
     step banned make banned-count BANNED_NETLISTS="$lane/mrtf_lane.v $top/mrtf_top.v"
 } &
 step top_signoff make wide-top-signoff SIGNOFF_FLAGS="$flags"
 step top_drop make wide-top-drop
 
-# flat timing of both whole runs at 1.2 GHz on the updated kit's Liberty
-step flat_timing env FLAT_DIR=build/wide/flat FLAT_SDC_DIR=constraints/1200 FLAT_LIB_DIR=build/kit/lib/NLDM \
+# flat timing of both whole runs at 1.2 GHz on the updated kit's Liberty, with release 1.6's top constraints
+# and its two SRAMs a lane
+flat_sram="FLAT_SRAM=fakeram7_256x256 FLAT_LANE_SRAMS=2"
+step flat_timing env FLAT_DIR=build/wide/flat FLAT_SDC_DIR=constraints/wide FLAT_LIB_DIR=build/kit/lib/NLDM $flat_sram \
     FLAT_LANE_SIGNOFF=build/signoff/mrtf_lane_wide FLAT_TOP_SIGNOFF=build/signoff/mrtf_top_wide \
     FLAT_LANE_DEF=$lane/mrtf_lane.def FLAT_TOP_DEF=$top/mrtf_top.def THREADS=4 scripts/flat_timing.sh
-step flat_selftest make flat-timing-selftest FLAT_DIR=build/wide/flat \
-    FLAT_LANE_SIGNOFF=build/signoff/mrtf_lane_wide FLAT_TOP_SIGNOFF=build/signoff/mrtf_top_wide
+step flat_selftest make flat-timing-selftest FLAT_DIR=build/wide/flat FLAT_SDC_DIR=constraints/wide \
+    FLAT_LIB_DIR=build/kit/lib/NLDM $flat_sram FLAT_LANE_SIGNOFF=build/signoff/mrtf_lane_wide \
+    FLAT_TOP_SIGNOFF=build/signoff/mrtf_top_wide
 wait
 
 # the power and timing tables against release 1.5

@@ -12,6 +12,7 @@ OWN_BUILD=${OWN_BUILD:-build/own-checks}
 LANE_NETLIST=${LANE_NETLIST:-build/flow/mrtf_lane/5_place/5_place.v}
 TOP_NETLIST=${TOP_NETLIST:-$OWN_BUILD/top/mrtf_top.v}
 SIM_TIMEOUT=${SIM_TIMEOUT:-600}
+SRAM_MODEL=${SRAM_MODEL:-sim/fakeram_256x64.v}
 LANES=8
 cells=$OWN_BUILD/cells/asap7_cells.v
 : "${SIMULATE:?SIMULATE must hold the simulator command}"
@@ -41,7 +42,7 @@ shift_chains() {
     shift
     start=$(date +%s)
     SIM_TOP=scan_shift_tb SIM_INCLUDE=$folder SIM_ARGS="" \
-        SIM_FILES="tests/scan/scan_shift_tb.sv $cells sim/fakeram_256x64.v $*" \
+        SIM_FILES="tests/scan/scan_shift_tb.sv $cells $SRAM_MODEL $*" \
         timeout "$SIM_TIMEOUT" bash -c "$SIMULATE" > "$folder/sim.log" 2>&1
     status=$?
     grep '^chain\|^scan shift' "$folder/sim.log"

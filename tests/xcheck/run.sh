@@ -12,6 +12,8 @@ OWN_BUILD=${OWN_BUILD:-build/own-checks}
 LANE_NETLIST=${LANE_NETLIST:-build/flow/mrtf_lane/5_place/5_place.v}
 TOP_NETLIST=${TOP_NETLIST:-$OWN_BUILD/top/mrtf_top.v}
 SIM_TIMEOUT=${SIM_TIMEOUT:-600}
+SRAM_MODEL=${SRAM_MODEL:-sim/fakeram_256x64.v}
+RTL_DIR=${RTL_DIR:-rtl}
 cells=$OWN_BUILD/cells/asap7_cells.v
 : "${SIMULATE:?SIMULATE must hold the simulator command}"
 : "${KIT:?KIT must name the platform folder}"
@@ -25,7 +27,7 @@ xcheck() {
     mkdir -p "$OWN_BUILD/xcheck"
     echo "xcheck $name: $*"
     SIM_TOP=xcheck_tb SIM_INCLUDE=tests/xcheck SIM_ARGS="$args" \
-        SIM_FILES="tests/xcheck/xcheck_tb.sv $* sim/fakeram_256x64.v $cells" \
+        SIM_FILES="tests/xcheck/xcheck_tb.sv $* $SRAM_MODEL $cells" \
         timeout "$SIM_TIMEOUT" bash -c "$SIMULATE" > "$log" 2>&1
     status=$?
     grep '^xcheck\|^lane\|^pstat\|^skip\|^traffic' "$log"
@@ -53,9 +55,9 @@ python3 scripts/scan_shift/cell_models.py --kit "$KIT" --out "$cells" > /dev/nul
 selftest() {
     local folder=$OWN_BUILD/selftest/xcheck passed=0 failed=0 sources
     rm -rf "$folder"
-    python3 tests/xcheck/drop_reset.py --source rtl/top_prune.v --register out_valid \
+    python3 tests/xcheck/drop_reset.py --source "$RTL_DIR/top_prune.v" --register out_valid \
         --out "$folder/top_prune.v" || { echo "0 passed, 1 failed"; exit 1; }
-    sources=$(ls rtl/*.v | grep -v '^rtl/top_prune.v$')
+    sources=$(ls "$RTL_DIR"/*.v | grep -v "^$RTL_DIR/top_prune.v\$")
     if OWN_BUILD=$folder xcheck no_reset "" $sources "$folder/top_prune.v" | grep 'FAILED\|passed,'; then :; fi
     if grep -q '^skip (skip_valid, skip_page): FAILED' "$folder/xcheck/no_reset.log"; then
         echo "self-test: skip_valid without its reset is found, passed"
@@ -69,7 +71,7 @@ selftest() {
 }
 
 case $mode in
-    rtl) xcheck rtl "" rtl/*.v ;;
+    rtl) xcheck rtl "" "$RTL_DIR"/*.v ;;
     netlist)
         for netlist in "$TOP_NETLIST" "$LANE_NETLIST"; do
             [ -f "$netlist" ] || { echo "xcheck netlist: no netlist $netlist"; echo "0 passed, 1 failed"; exit 1; }
