@@ -89,6 +89,14 @@ step lp_design bash -c 'make lp-src && signoff run signoff/mrtf_lane_lp.toml --o
 step lp_clock_bench make lp-clock-bench-rtl
 step lp_faults make lp-faults
 
+# release 1.6: the wide configurations' lock and design parts, the SRAM clock bench of two macros on the
+# RTL with its self-tests, and the faults of the change
+step wide_design bash -c 'make wide-src && signoff run signoff/mrtf_lane_wide.toml --only lock,design --out build/ci/signoff_lane_wide \
+    && signoff run signoff/mrtf_top_wide.toml --only lock,design --out build/ci/signoff_top_wide \
+    && for name in mrtf_lane_wide_drop mrtf_top_wide_drop mrtf_top_wide_base; do signoff validate signoff/$name.toml || exit 1; done'
+step wide_clock_bench make wide-clock-bench-rtl
+step wide_faults make wide-faults
+
 # the disk check of whole runs on a target too large for any disk
 step run_space scripts/test_run_space.sh
 
