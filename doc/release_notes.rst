@@ -14,6 +14,115 @@ Only ``SIGNOFF PASS`` from the sign-off command ``signoff`` is signed off. A
 level that is ``SIGNOFF OPEN`` has items that the command did not judge, and
 these stand in `signoff/pending <../signoff/pending>`__ with their reason.
 
+Release 1.6: the wide-memory version (in progress)
+--------------------------------------------------
+
+Release 1.6 replaces each lane's eight ``fakeram_256x64`` by two
+``fakeram7_256x256``, one for each group of the filter, in release 1.5's
+footprint and pins (the specification's section "Wide memories (release
+1.6)"). It is not signed off: its RTL, SRAM clock bench, faults, flow to the
+final layouts of both levels and its own checks have landed, and its whole
+target ``make signoff-wide`` has not run. Its first figures come from the
+sign-off command's checks run alone and from the project's own checks, on
+layouts built from commit ``24bfcc2`` and checked with ``37e890b``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (run 37)
+     - Release 1.6 (first build)
+   * - Global route of the first placement
+     - 13,927 tracks short on 4,835 edges before repair, 0 after
+     - 722 tracks short on 581 edges before repair, 0 after
+   * - Partition setup, hold
+     - +19.1 / +8.5 ps
+     - +15.0 / +9.0 ps
+   * - Top setup, hold with the partition's views
+     - +13.2 / +3.9 ps
+     - +13.2 / +7.2 ps
+   * - Flat timing, func SS setup / FF hold
+     - +7.6 / +8.5 ps
+     - +7.2 / +8.8 ps
+   * - Registers' mean latency at SS, FF
+     - 210.9, 125.0 ps
+     - 209.9, 124.0 ps
+   * - Partition power at lane 7's activity (estimate on the generated SRAM model)
+     - 16.84 mW
+     - 10.32 mW (goal 12.0)
+   * - Drop with each SRAM clocked every cycle: partition, top
+     - 0.81%, 1.85%
+     - 0.61%, 1.05%
+
+Release 1.5.1: every release on one commit
+------------------------------------------
+
+Release 1.5.1 is commit ``9825ffb``. It changes no design. It gives the tops
+of releases 1.4 and 1.5 a database of their final layout, written by the
+sign-off command's own layout tool and shown to write back the final DEF byte
+for byte, so that the command compares the predecessor's layout with it; the
+four ``tool:`` rows of those tops are gone and both tops are
+``SIGNOFF PASS``. Each whole release run now checks the free disk first.
+Release 1.5's top mutant 26 rests on a check in every RTL run of the SRAM
+clock bench. Every release's target was then to run with its release bars
+from clean checkouts of this one commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Target
+     - Verdicts, partition and top
+     - Release bars
+     - Time, build folder
+     - Run
+   * - 1.5
+     - ``make signoff-lp``
+     - ``SIGNOFF PASS``, ``SIGNOFF PASS``
+     - pass, pass
+     - 127 + 63 minutes, 25 GB
+     - `37 <../runs/037-release-1.5-on-1.5.1.rst>`__
+   * - 1.4
+     - ``make signoff-keybits``
+     - ``SIGNOFF PASS``, ``SIGNOFF PASS``
+     - pass, pass
+     - 112 + 43 minutes, 21 GB
+     - `38 <../runs/038-release-1.4-on-1.5.1.rst>`__
+   * - 1.3
+     - ``make signoff-spare``
+     - ``SIGNOFF PASS``, ``SIGNOFF PASS`` (the top in run 36b)
+     - pass, pass
+     - 90 + 66 + 47 minutes, 18 GB
+     - `36 <../runs/036-release-1.3-on-1.5.1.rst>`__
+   * - 1.2
+     - ``make signoff-str8``
+     - not run
+     - not run
+     -
+     -
+   * - 1.1
+     - ``make signoff-1200``
+     - ``SIGNOFF PASS``, ``SIGNOFF PASS``
+     - pass, pass
+     - 91 + 48 minutes, 12 GB
+     - `40 <../runs/040-release-1.1-on-1.5.1.rst>`__
+   * - 1.0
+     - ``make signoff-1066``
+     - ``SIGNOFF PASS``, ``SIGNOFF PASS`` before the ECO; stopped before the ECO's runs
+     - not run
+     - 58 minutes when stopped
+     - `39 <../runs/039-release-1.0-on-1.5.1.rst>`__
+
+Every ``--record`` left ``runs/signoff.csv`` unchanged, so each figure of
+these runs is the release's recorded one. Whole sign-off runs were started at
+most two at a time from run 36b on, after the machine ran out of memory with
+three top sign-off runs side by side. Releases 1.0 and 1.2 still stand on
+runs 24 and 26, on the release 1.4 commit.
+
+The earlier starts on ``534ab2e`` and ``1ba2f10`` (runs 30 to 35) stopped on
+two faults of this job's own scripts and on the machine's memory
+(`record <../runs/030-release-1.5.1-first-starts.rst>`__).
+
 Release 1.5: the low-power version
 ----------------------------------
 

@@ -31,7 +31,10 @@ The top's sign-off and the three steps after it (flat timing, its self-test
 and the table of worst paths) then ran again in the same checkout by the
 same make targets and commands that ``scripts/signoff_spare.sh`` runs, once
 runs 37 and 38 had finished their top sign-off. From then on whole sign-off
-runs on the machine were started at most two at a time.
+runs on the machine were started at most two at a time: the make command
+line of runs 36b, 39 and 40 and of every release bar named as the sign-off
+command a short script outside the project that waits for one of two free
+slots and then runs the command with its arguments unchanged.
 
 .. code-block:: text
 

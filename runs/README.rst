@@ -321,3 +321,63 @@ named in its record.
      - 0 judged at every level
      - 3,567 (partition), 2,217 (top)
      - `low-power version <029-low-power.rst>`_
+   * - 30 to 35
+     - both
+     - release 1.5.1's first starts on 534ab2e and 1ba2f10, stopped (script faults, lock not beside the checkouts, memory)
+     - not recorded
+     -
+     -
+     -
+     -
+     -
+     - `release 1.5.1 first starts <030-release-1.5.1-first-starts.rst>`_
+   * - 36, 36b
+     - both
+     - release 1.3's make signoff-spare and release bars from a clean checkout of 9825ffb; the top's sign-off run again after the kernel killed it
+     - +14.4 (partition), +13.2 (top) (sign-off, SS)
+     - 0
+     - +9.2, +8.8 (FF)
+     - 0
+     - 0 judged at every level
+     - as run 19
+     - `release 1.3 on 1.5.1 <036-release-1.3-on-1.5.1.rst>`_
+   * - 37
+     - both
+     - release 1.5's make signoff-lp and release bars from a clean checkout of 9825ffb, the top's frozen items compared
+     - +19.1 (partition), +13.2 (top) (sign-off, SS)
+     - 0
+     - +8.5, +3.9 (FF)
+     - 0
+     - 0 judged at every level
+     - as run 29
+     - `release 1.5 on 1.5.1 <037-release-1.5-on-1.5.1.rst>`_
+   * - 38
+     - both
+     - release 1.4's make signoff-keybits and release bars from a clean checkout of 9825ffb, the top's frozen items compared
+     - +14.4 (partition), +13.2 (top) (sign-off, SS)
+     - 0
+     - +9.2, +8.8 (FF)
+     - 0
+     - 0 judged at every level
+     - as run 23
+     - `release 1.4 on 1.5.1 <038-release-1.4-on-1.5.1.rst>`_
+   * - 39
+     - both
+     - release 1.0's make signoff-1066 from a clean checkout of 9825ffb, stopped before the ECO's runs
+     - +46.8 (partition), +58.6 (top) (sign-off, SS, before the ECO)
+     - 0
+     - +11.0, +8.5 (FF)
+     - 0
+     - 0 judged at every level
+     - as run 24
+     - `release 1.0 on 1.5.1 <039-release-1.0-on-1.5.1.rst>`_
+   * - 40
+     - both
+     - release 1.1's make signoff-1200 and release bars from a clean checkout of 9825ffb
+     - +13.2 (partition), +11.0 (top) (sign-off, SS)
+     - 0
+     - +9.6, +8.9 (FF)
+     - 0
+     - 0 judged at every level
+     - as run 25
+     - `release 1.1 on 1.5.1 <040-release-1.1-on-1.5.1.rst>`_
