@@ -12,7 +12,8 @@ the top's.
 
 Only ``SIGNOFF PASS`` from the sign-off command ``signoff`` is signed off. A
 level that is ``SIGNOFF OPEN`` has items that the command did not judge, and
-these stand in `signoff/pending <../signoff/pending>`__ with their reason.
+these stand in `tb/pending <../tb/pending>`__ with their reason (in
+``signoff/pending`` up to release 1.5.1).
 
 Release 1.6: the wide-memory version (in progress)
 --------------------------------------------------

@@ -569,7 +569,7 @@ module mrtf_tb;
                          l, res_held_data[l][16], res_held_data[l][15:0]));
       end
       if (s_res_valid[l] === 1'b1 && !(res_held[l] && !near_reset(e)))
-        res_first[l] = e - 1;
+        res_first[l] = e;
       res_held[l] = s_res_valid[l] === 1'b1 && s_res_ready[l] !== 1'b1;
       res_held_data[l] = {s_res_pass[l], s_res_offset[l]};
       if (s_res_valid[l] === 1'b1 && s_res_ready[l]) begin
@@ -648,7 +648,7 @@ module mrtf_tb;
         fail("skip_page changed before the decision was taken");
     end
     if (s_skip_valid === 1'b1 && !(skip_held && !near_reset(e)))
-      skip_first = e - 1;
+      skip_first = e;
     skip_held = s_skip_valid === 1'b1 && s_skip_ready !== 1'b1;
     skip_held_data = s_skip_page;
     if (s_skip_valid === 1'b1 && s_skip_ready) begin
