@@ -60,7 +60,7 @@
       "+test=reset_sweep +seed=9 +cases=build/wide/src/tests/cases/",
       "+test=valid +seed=10 +cases=build/wide/src/tests/cases/",
       "+test=empty +seed=11 +cases=build/wide/src/tests/cases/",
-      "+test=random,bits_sweep +seed=12 +cases=build/wide/src/tests/cases/"
+      "+test=random,bits_sweep,owed_beats,held_rows,page_latency +seed=12 +cases=build/wide/src/tests/cases/"
     ],
     "timescale": "1ns/1ps"
   },

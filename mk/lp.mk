@@ -10,9 +10,10 @@ LP_MAKE    = $(MAKE) --no-print-directory GRADE=lp
 
 .PHONY: lp-src
 
-# release 1.4's patched copy with the low-power patch on top
+# release 1.4's patched copy with the low-power patches on top
 LP_SOURCES = scripts/lp_source.sh scripts/keybits_source.sh scripts/str8_source.sh \
-	$(sort $(wildcard eco/str8/*.patch eco/keybits/*.patch eco/lp/*.patch rtl/*.v tb/*.sv model/*.py sim/*.v))
+	$(sort $(wildcard eco/str8/*.patch eco/keybits/*.patch eco/lp/*.patch rtl/*.v tb/*.sv model/*.py sim/*.v \
+	tests/repair/*.py))
 lp-src:
 	mkdir -p $(LP_ROOT)
 	$(STAGE) $(LP_STAMPS)/src "$(LP_SOURCES)" "scripts/lp_source.sh > $(LP_ROOT)/src.log 2>&1"

@@ -7,7 +7,7 @@ LP_FAULTS_BUILD := $(LP_ROOT)/faults
 LP_NETLIST     ?= $(LP_LANE_DIR)/mrtf_lane.v
 LP_BENCH        = $(SIM_CHECK) LP_SOURCE=$(LP_SRC) LP_BENCH_BUILD=$(LP_BENCH_BUILD) LP_NETLIST=$(LP_NETLIST)
 
-.PHONY: lp-clock-bench lp-clock-bench-rtl lp-clock-bench-netlist lp-clock-bench-selftest lp-faults
+.PHONY: lp-clock-bench lp-clock-bench-rtl lp-clock-bench-netlist lp-clock-bench-selftest lp-faults lp-repair-cases
 
 lp-clock-bench: lp-clock-bench-rtl lp-clock-bench-netlist lp-clock-bench-selftest
 
@@ -23,3 +23,7 @@ lp-clock-bench-selftest: lp-src
 # three faults of the gating, each of which the testbench or the clock bench must catch
 lp-faults: lp-src
 	$(SIM_CHECK) LP_SRC=$(LP_SRC) LP_FAULTS=$(LP_FAULTS_BUILD) scripts/lp_faults.sh
+
+# the bench's own cases of the owed-beat count, rows held behind a full result FIFO and late page decisions
+lp-repair-cases: lp-src
+	$(SIM_CHECK) REPAIR_SOURCE=$(LP_SRC) REPAIR_BUILD=$(LP_ROOT)/repair tests/repair/run.sh repair
