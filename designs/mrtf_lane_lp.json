@@ -73,7 +73,7 @@
   "flow": {
     "config": "tools/tools.mk",
     "sdc": [
-      "constraints/1200/mrtf_lane_func.sdc"
+      "constraints/lp/mrtf_lane_func.sdc"
     ]
   },
   "goal": {

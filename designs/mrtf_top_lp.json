@@ -78,7 +78,7 @@
   "flow": {
     "config": "tools/tools.mk",
     "sdc": [
-      "constraints/1200/mrtf_top_func.sdc"
+      "constraints/lp/mrtf_top_func.sdc"
     ]
   },
   "goal": {

@@ -19,10 +19,10 @@ PLATFORM_DIR := build/kit
 # release 1.0's partition outline (113.2 x 103.68 um), which its floorplan derives from its own netlist
 export LANE_CORE_HEIGHT := 103.68
 else ifeq ($(GRADE),lp)
-# release 1.5, the low-power version of the 1.2 GHz grade: release 1.4's RTL with the low-power patch,
-# built from synthesis on the updated kit with the grade's constraints, in release 1.4's outline
+# release 1.5, the low-power version of the 1.2 GHz grade: release 1.4's RTL with the low-power patches,
+# built from synthesis on the updated kit with the release's constraints, in release 1.4's outline
 BUILD_ROOT   := build/lp
-SDC_DIR      := constraints/1200
+SDC_DIR      := constraints/lp
 GRADE_NAME   := _lp
 PLATFORM_DIR := build/kit
 export LANE_CORE_HEIGHT := 103.68

@@ -7,6 +7,7 @@ LP_ROOT   := build/lp
 LP_SRC    := $(LP_ROOT)/src
 LP_STAMPS := $(LP_ROOT)/stamps
 LP_MAKE    = $(MAKE) --no-print-directory GRADE=lp
+LP_SDC_DIR := constraints/lp
 
 .PHONY: lp-src
 
@@ -34,20 +35,21 @@ lp-lane-final: lp-src kit
 	$(LP_MAKE) lane-final
 
 # partition: spare islands by release 1.3's stage, one step a database
+LP_SPARE_ENV = $(ECO_ENV) SDC_DIR=$(LP_SDC_DIR) INSTALLED_PLATFORM=$(INSTALLED_PLATFORM)
 LP_SPARE_COMMON = flow/spare/level.tcl flow/eco_procs.tcl tools/router_hooks.tcl \
-	$(STR8_SDC_DIR)/mrtf_lane_func.sdc $(STR8_SDC_DIR)/mrtf_lane_shift.sdc flow/lane_setup.tcl
+	$(LP_SDC_DIR)/mrtf_lane_func.sdc $(LP_SDC_DIR)/mrtf_lane_shift.sdc flow/lane_setup.tcl
 lp-lane: lp-lane-final
 	mkdir -p $(LP_LANE_DIR)
 	$(STAGE) $(LP_STAMPS)/lane_islands "$(LP_SPARE_COMMON) flow/spare/islands.tcl flow/spare/plan.py $(LP_LANE_FINAL)" \
-		"SPARE_LEVEL=lane SPARE_DIR=$(LP_LANE_DIR) SPARE_FROM=$(LP_LANE_FINAL) $(SPARE_ENV) $(PNR_ECO) flow/spare/islands.tcl \
+		"SPARE_LEVEL=lane SPARE_DIR=$(LP_LANE_DIR) SPARE_FROM=$(LP_LANE_FINAL) $(LP_SPARE_ENV) $(PNR_ECO) flow/spare/islands.tcl \
 		> $(LP_LANE_DIR)/islands.log 2>&1"
 	$(STAGE) $(LP_STAMPS)/lane_tie_route "$(LP_SPARE_COMMON) flow/spare/tie_route.tcl $(LP_LANE_DIR)/1_spares.def" \
-		"SPARE_LEVEL=lane SPARE_DIR=$(LP_LANE_DIR) $(SPARE_ENV) $(PNR_ECO) flow/spare/tie_route.tcl > $(LP_LANE_DIR)/tie_route.log 2>&1"
+		"SPARE_LEVEL=lane SPARE_DIR=$(LP_LANE_DIR) $(LP_SPARE_ENV) $(PNR_ECO) flow/spare/tie_route.tcl > $(LP_LANE_DIR)/tie_route.log 2>&1"
 	$(STAGE) $(LP_STAMPS)/lane_splice "flow/spare/splice_def.py $(LP_LANE_DIR)/1_spares.def $(LP_LANE_DIR)/2_tie_route.def" \
 		"python3 flow/spare/splice_def.py $(LP_LANE_DIR)/1_spares.def $(LP_LANE_DIR)/2_tie_route.def $(LP_LANE_DIR)/3_splice.def \
 		> $(LP_LANE_DIR)/splice.log 2>&1"
 	$(STAGE) $(LP_STAMPS)/lane_final "$(LP_SPARE_COMMON) flow/spare/final.tcl $(LP_LANE_DIR)/3_splice.def" \
-		"SPARE_LEVEL=lane SPARE_DIR=$(LP_LANE_DIR) $(SPARE_ENV) $(PNR_ECO) flow/spare/final.tcl > $(LP_LANE_DIR)/final.log 2>&1"
+		"SPARE_LEVEL=lane SPARE_DIR=$(LP_LANE_DIR) $(LP_SPARE_ENV) $(PNR_ECO) flow/spare/final.tcl > $(LP_LANE_DIR)/final.log 2>&1"
 	grep -h '^spare:\|^eco:' $(LP_LANE_DIR)/islands.log $(LP_LANE_DIR)/tie_route.log $(LP_LANE_DIR)/splice.log $(LP_LANE_DIR)/final.log
 	test -f $(LP_LANE_DIR)/tie_route_check.rpt && ! grep -h "violation type" $(LP_LANE_DIR)/tie_route_check.rpt
 
@@ -60,8 +62,8 @@ lp-lane-gds: lp-lane
 lp-lane-views: lp-lane
 	mkdir -p $(LP_LANE_DIR)/views
 	@for corner in SS TT FF; do \
-		$(STAGE) $(LP_STAMPS)/lane_view_$$corner "flow/lane_eco_views.tcl $(STR8_SDC_DIR)/mrtf_lane_func.sdc $(LP_LANE_DIR)/mrtf_lane.odb" \
-			"CORNER=$$corner $(ECO_ENV) ECO_SDC_DIR=$(STR8_SDC_DIR) ECO_DIR=$(LP_LANE_DIR) $(PNR_ECO) flow/lane_eco_views.tcl \
+		$(STAGE) $(LP_STAMPS)/lane_view_$$corner "flow/lane_eco_views.tcl $(LP_SDC_DIR)/mrtf_lane_func.sdc $(LP_LANE_DIR)/mrtf_lane.odb" \
+			"CORNER=$$corner $(ECO_ENV) ECO_SDC_DIR=$(LP_SDC_DIR) ECO_DIR=$(LP_LANE_DIR) $(PNR_ECO) flow/lane_eco_views.tcl \
 			> $(LP_LANE_DIR)/views/$$corner.log 2>&1" || exit 1; \
 	done
 
@@ -104,9 +106,9 @@ lp-clock-report: lp-lane keybits-lane
 	@for corner in SS TT FF; do \
 		for release in r14 r15; do \
 			database=$$([ $$release = r14 ] && echo $(LP_BASE_LANE).odb || echo $(LP_LANE_DIR)/mrtf_lane.odb); \
-			$(STAGE) $(LP_STAMPS)/clock_$${release}_$$corner "flow/lp/clock_report.tcl $(STR8_SDC_DIR)/mrtf_lane_func.sdc $$database" \
+			$(STAGE) $(LP_STAMPS)/clock_$${release}_$$corner "flow/lp/clock_report.tcl $(LP_SDC_DIR)/mrtf_lane_func.sdc $$database" \
 				"CORNER=$$corner CLOCK_REPORT_DB=$$database CLOCK_REPORT_OUT=$(LP_CLOCK_DIR)/$${release}_$$corner.tsv \
-				$(ECO_ENV) SDC_DIR=$(STR8_SDC_DIR) $(PNR_ECO) flow/lp/clock_report.tcl > $(LP_CLOCK_DIR)/$${release}_$$corner.log 2>&1" \
+				$(ECO_ENV) SDC_DIR=$(LP_SDC_DIR) $(PNR_ECO) flow/lp/clock_report.tcl > $(LP_CLOCK_DIR)/$${release}_$$corner.log 2>&1" \
 				|| exit 1; \
 		done; \
 	done

@@ -1,11 +1,11 @@
 # Probe-lane partition, release 1.5: the low-power version of the 1.2 GHz grade, built on the updated kit
 # from synthesis on
 include = ["signoff/mrtf_lane_lp.limits.toml", "signoff/mrtf_lane.common.toml",
-           "signoff/mrtf_lane_1200.budgets.toml", "signoff/kit_update.toml"]
+           "signoff/mrtf_lane_lp.budgets.toml", "signoff/kit_update.toml"]
 design = "designs/mrtf_lane_lp.json"
 
-# Release 1.4's RTL and bench with the low-power patch, which changes only the RTL; release 1.4's
-# constraints and budgets. The layout is release 1.5's own, with spare islands by release 1.3's stage.
+# Release 1.4's RTL and bench with the low-power patches and the bench's own cases; release 1.4's budgets,
+# with the SRAM's checks derated. The layout is release 1.5's own, with spare islands by release 1.3's stage.
 [vars]
 kit = "build/kit"
 synth = "build/lp/flow/mrtf_lane/synth.v"

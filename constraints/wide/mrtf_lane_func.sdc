@@ -18,9 +18,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# Derate the SRAM by 10%, because its Liberty is a typical view that serves every corner.
+# Derate the SRAM by 10%, its delays and its setup and hold checks, because its Liberty is a typical view
+# that serves every corner.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
 
 # budgets from the mean clock arrival
 # Each is the top's budget plus the top's measured share of the path. Inputs keep the grade's 170 ps. Outputs

@@ -23,6 +23,8 @@ set_timing_derate -late 1.05 -net_delay
 # timing alone, where the lanes' netlists hold the cell.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
 
 # budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
