@@ -54,7 +54,7 @@ HANDOFF_KEYBITS_TOP_GDS  ?= build/keybits/mrtf_top/mrtf_top.gds
 
 # release 1.5: the partition built anew with its spare islands, release 1.4's top with its GDS merged in
 HANDOFF_LP_KIT      ?= build/kit
-HANDOFF_LP_SDC_DIR  ?= constraints/1200
+HANDOFF_LP_SDC_DIR  ?= constraints/lp
 HANDOFF_LP_LANE     ?= build/lp/spare/mrtf_lane/mrtf_lane
 HANDOFF_LP_LANE_GDS ?= build/lp/spare/mrtf_lane/mrtf_lane.gds
 HANDOFF_LP_TOP      ?= build/lp/mrtf_top/mrtf_top

@@ -1,7 +1,8 @@
 # Release 1.5: the low-power version of the 1.2 GHz grade, with gated SRAM clocks
 # Included at the end of the Makefile, after mk/keybits.mk, whose release 1.4 databases it compares with.
-# The partition is built from synthesis by the Makefile's own stages with GRADE=lp (mk/grade.mk), which
-# take release 1.5's patched RTL and its clock tree step. Releases 1.0 to 1.4 stay as they are.
+# Both levels are built from synthesis by the Makefile's own stages with GRADE=lp (mk/grade.mk), which
+# take release 1.5's patched RTL, its constraints and its clock tree step, and each gets spare islands by
+# release 1.3's stage. Releases 1.0 to 1.4 stay as they are.
 
 LP_ROOT   := build/lp
 LP_SRC    := $(LP_ROOT)/src
@@ -23,12 +24,13 @@ LP_LANE_BUILD := $(LP_ROOT)/flow/mrtf_lane
 LP_LANE_FINAL := $(LP_LANE_BUILD)/8_final/8_final.odb
 LP_LANE_DIR   := $(LP_ROOT)/spare/mrtf_lane
 LP_TOP_DIR    := $(LP_ROOT)/mrtf_top
+LP_TOP_FLOW   := $(LP_ROOT)/flow-top
 # release 1.4's final layouts, which release 1.5 replaces in the same footprint
 LP_BASE_LANE  := $(KEYBITS_LANE_DIR)/mrtf_lane
 LP_BASE_TOP   := $(KEYBITS_TOP_DIR)/mrtf_top
 
 .PHONY: lp-lane-final lp-lane lp-lane-gds lp-lane-views lp-top-views lp-top lp-top-gds lp lp-check \
-	lp-lane-signoff lp-top-signoff lp-drop signoff-lp release-lp lp-top-odb
+	lp-lane-signoff lp-top-signoff lp-drop signoff-lp release-lp lp-top-odb lp-top-place lp-top-final
 
 # partition: synthesis to the final database by the Makefile's stages
 lp-lane-final: lp-src kit
@@ -67,7 +69,7 @@ lp-lane-views: lp-lane
 			> $(LP_LANE_DIR)/views/$$corner.log 2>&1" || exit 1; \
 	done
 
-# top: release 1.4's layout with release 1.5's partition views, whose abstract must be the one it holds
+# top: release 1.5's partition views, whose abstract must be the one that the top was laid out with
 lp-top-views: lp-lane-views
 	mkdir -p $(LP_TOP_DIR)/views
 	cp $(addprefix $(LP_LANE_DIR)/views/mrtf_lane,_SS.lib _TT.lib _FF.lib) $(LP_TOP_DIR)/views/
@@ -75,13 +77,35 @@ lp-top-views: lp-lane-views
 	cmp $(LP_TOP_DIR)/views/mrtf_lane.lef $(STR8_TOP_LEF) \
 		|| { echo "lp-top-views: release 1.5's abstract differs from the one that the top holds"; exit 1; }
 
-lp-top: lp-top-views keybits-top
-	$(STAGE) $(LP_STAMPS)/top "flow/keybits/top.tcl flow/top/settings.tcl $(LP_TOP_DIR)/views/mrtf_lane.lef $(LP_BASE_TOP).odb" \
-		"KEYBITS_TOP_FROM=$(LP_BASE_TOP) TOP_BUILD_DIR=$(LP_TOP_DIR) $(KEYBITS_ENV) $(PNR_ECO) flow/keybits/top.tcl \
-		> $(LP_TOP_DIR)/top.log 2>&1"
-	cmp $(LP_TOP_DIR)/mrtf_top.def $(LP_BASE_TOP).def
-	cmp $(LP_TOP_DIR)/mrtf_top.v $(LP_BASE_TOP).v
-	@echo "lp: the top's DEF and netlist are release 1.4's byte for byte"
+# top: synthesis to the final database by the Makefile's stages, on the partition's spare views
+# The partition's own views of its final database before the spares are never built.
+LP_TOP_RTL = $(addprefix $(LP_SRC)/rtl/,mrtf_top.v top_clocking.v top_pstat.v top_config.v top_broadcast.v \
+	top_prune.v clock_mux.v clock_gate.v reset_sync.v key_normalize.v mrtf_lane.v)
+LP_TOP_FLOW_VARS = TOP_RTL="$(LP_TOP_RTL)" TOP_LANE_LEF=$(LP_LANE_DIR)/views/mrtf_lane.lef \
+	TOP_LANE_LIBS="$(addprefix $(LP_LANE_DIR)/views/mrtf_lane,_SS.lib _TT.lib _FF.lib)"
+lp-top-place: lp-top-views lp-src kit
+	$(LP_MAKE) -o lane-views top-place $(LP_TOP_FLOW_VARS)
+
+lp-top-final: lp-top-views lp-src kit
+	$(LP_MAKE) -o lane-views top-final $(LP_TOP_FLOW_VARS)
+
+# top: spare islands by release 1.3's stage, one step a database
+LP_TOP_SPARE_COMMON = flow/spare/level.tcl flow/eco_procs.tcl tools/router_hooks.tcl flow/top/settings.tcl \
+	$(LP_SDC_DIR)/mrtf_top_func.sdc $(LP_SDC_DIR)/mrtf_top_shift.sdc \
+	$(addprefix $(LP_TOP_DIR)/views/mrtf_lane,.lef _SS.lib _TT.lib _FF.lib)
+lp-top: lp-top-final
+	$(STAGE) $(LP_STAMPS)/top_islands "$(LP_TOP_SPARE_COMMON) flow/spare/islands.tcl flow/spare/plan.py $(LP_TOP_FLOW)/11_final.odb" \
+		"SPARE_LEVEL=top SPARE_DIR=$(LP_TOP_DIR) SPARE_FROM=$(LP_TOP_FLOW)/11_final.odb $(LP_SPARE_ENV) $(PNR_ECO) flow/spare/islands.tcl \
+		> $(LP_TOP_DIR)/islands.log 2>&1"
+	$(STAGE) $(LP_STAMPS)/top_tie_route "$(LP_TOP_SPARE_COMMON) flow/spare/tie_route.tcl $(LP_TOP_DIR)/1_spares.def" \
+		"SPARE_LEVEL=top SPARE_DIR=$(LP_TOP_DIR) $(LP_SPARE_ENV) $(PNR_ECO) flow/spare/tie_route.tcl > $(LP_TOP_DIR)/tie_route.log 2>&1"
+	$(STAGE) $(LP_STAMPS)/top_splice "flow/spare/splice_def.py $(LP_TOP_DIR)/1_spares.def $(LP_TOP_DIR)/2_tie_route.def" \
+		"python3 flow/spare/splice_def.py $(LP_TOP_DIR)/1_spares.def $(LP_TOP_DIR)/2_tie_route.def $(LP_TOP_DIR)/3_splice.def \
+		> $(LP_TOP_DIR)/splice.log 2>&1"
+	$(STAGE) $(LP_STAMPS)/top_final "$(LP_TOP_SPARE_COMMON) flow/spare/final.tcl $(LP_TOP_DIR)/3_splice.def" \
+		"SPARE_LEVEL=top SPARE_DIR=$(LP_TOP_DIR) $(LP_SPARE_ENV) $(PNR_ECO) flow/spare/final.tcl > $(LP_TOP_DIR)/final.log 2>&1"
+	grep -h '^spare:\|^eco:' $(LP_TOP_DIR)/islands.log $(LP_TOP_DIR)/tie_route.log $(LP_TOP_DIR)/splice.log $(LP_TOP_DIR)/final.log
+	test -f $(LP_TOP_DIR)/tie_route_check.rpt && ! grep -h "violation type" $(LP_TOP_DIR)/tie_route_check.rpt
 
 # the top's final layout as a database of the sign-off command's own layout tool (mk/keybits.mk)
 lp-top-odb: lp-top kit

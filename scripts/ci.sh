@@ -81,13 +81,22 @@ step keybits_bench make keybits-bench
 step keybits_faults make keybits-faults
 step keybits_splice make keybits-splice-test
 
-# release 1.5: the low-power configurations' lock and design parts, the drop configurations read, the
-# SRAM clock bench on the RTL and the faults of the change
-step lp_design bash -c 'make lp-src && signoff run signoff/mrtf_lane_lp.toml --only lock,design,bench --out build/ci/signoff_lane_lp \
-    && signoff run signoff/mrtf_top_lp.toml --only lock,design,bench --out build/ci/signoff_top_lp \
+# release 1.5, the delivered release: its configurations' lock, design, bench, coverage and mutants, the
+# drop configurations read, the bench's own cases, the SRAM clock bench on the RTL and the faults of the change
+step lp_design bash -c 'make lp-src && signoff run signoff/mrtf_lane_lp.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff_lane_lp \
+    && signoff run signoff/mrtf_top_lp.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_lp \
     && for name in mrtf_lane_lp_drop mrtf_top_lp_drop mrtf_lane_lp_base mrtf_top_lp_base; do signoff validate signoff/$name.toml || exit 1; done'
+step lp_repair_cases make lp-repair-cases
 step lp_clock_bench make lp-clock-bench-rtl
 step lp_faults make lp-faults
+
+# release 1.5's partition through placement with its checks and equivalence, its top through placement on
+# the partition's final views, and both placed layouts' constraints and taps by the sign-off command
+step lp_lane make GRADE=lp lane-place lane-checks lane-equiv
+step lp_early_lane signoff run signoff/mrtf_lane_lp.toml --early build/lp/flow/mrtf_lane/5_place/5_place.def
+step lp_top make lp-top-place
+step lp_early_top signoff run signoff/mrtf_top_lp.toml --early build/lp/flow-top/7_place.def
 
 # release 1.6: the wide configurations' lock and design parts, the SRAM clock bench of two macros on the
 # RTL with its self-tests, and the faults of the change

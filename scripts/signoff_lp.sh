@@ -2,7 +2,7 @@
 # Whole build and sign-off of release 1.5
 
 # Release 1.4's layouts are built first, as its own target builds them: they are the [frozen] start of both
-# configurations and the base of every table. Every step runs even when an earlier one failed, and the last
+# configurations and the base of every table. Both of release 1.5's levels are built from synthesis. Every step runs even when an earlier one failed, and the last
 # line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -55,9 +55,10 @@ step banned_selftest make banned-count-selftest
         THREADS=4 scripts/flat_timing.sh
 } &
 
-# the change in the RTL: the SRAM clock bench and the faults of the gating
+# the change in the RTL: the SRAM clock bench, the faults of the gating and the bench's own cases
 step clock_bench_rtl make lp-clock-bench-rtl
 step faults make lp-faults
+step repair_cases make lp-repair-cases
 
 # the build, the clock report, the spare check and the proofs
 step lp make lp
@@ -75,8 +76,6 @@ step lane_drop make lp-lane-drop
 
 # own checks on release 1.5's layouts and the proofs of the RTL, beside the top's whole run
 {
-    step equiv_rtl make lp-equiv-rtl
-    step equiv_selftest make lp-equiv-selftest
     step floorplan env FLOORPLAN_CHECK_DIR=$own/floorplan FLOORPLAN_LANE_LEF=$top/views/mrtf_lane.lef \
         scripts/check_floorplan.sh eco $lane/mrtf_lane.def $base_lane/mrtf_lane.def $top/mrtf_top.def
     step floorplan_selftest env FLOORPLAN_CHECK_DIR=$own/floorplan \

@@ -1,15 +1,16 @@
 # Top level, release 1.6: the wide-memory version of the 1.2 GHz grade, with release 1.6's partition
 include = ["signoff/mrtf_top_wide.limits.toml", "signoff/mrtf_top.common.toml",
-           "signoff/mrtf_top_1200.budgets.toml", "signoff/kit_update.toml"]
+           "signoff/mrtf_top_lp.budgets.toml", "signoff/kit_update.toml"]
 design = "designs/mrtf_top_wide.json"
 # The top's DRC and extraction read 1.7 million fill cells, so every tool gets three times its time-out.
 patience = 3
 
 # Release 1.5's RTL and bench with the wide-memory patch, which leaves the top's own RTL as it is. The
-# layout is release 1.5's top, with release 1.6's partition views and GDS.
+# layout is release 1.5's top, with release 1.6's partition views and GDS, and its netlist is release 1.5's
+# synthesis.
 [vars]
 kit = "build/kit"
-synth = "build/keybits/ref/mrtf_top/synth.v"
+synth = "build/lp/flow-top/synth.v"
 def = "build/wide/mrtf_top/mrtf_top.def"
 gds = "build/wide/mrtf_top/mrtf_top.gds"
 views = "build/wide/mrtf_top/views"
