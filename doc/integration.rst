@@ -21,9 +21,12 @@ Connecting the block
 * Send exactly ``sel_rows`` beats on a dense column and one beat for every
   selected row on a compacted column. The lane does not detect a wrong
   count, and rows of that lane stay misaligned until the next reset.
-* Results come in row order for every selected row. With ``res_ready`` held
-  high a row's result arrives eight to ten cycles after its last key beat, and a
-  page decision four cycles after its last statistics beat.
+* Results come in row order for every selected row. Latency counts the
+  rising edges of ``clk`` from the one that accepts the last beat to the first
+  at which the result or decision can be taken. With ``res_ready`` held high
+  a row's result can be taken 9 cycles after its last key beat (up to 12 for
+  a row behind a group boundary and empty groups), and with ``skip_ready``
+  held high a page decision 5 cycles after its last statistics beat.
 
 Pins
 ----
@@ -435,7 +438,7 @@ skips pages that hold them, with no error. Software must therefore follow this t
 
    * - Code
      - Releases 1.0 and 1.1
-     - Release 1.2
+     - Release 1.2 and later
      - Software use
    * - 0 to 13
      - as specified
@@ -444,7 +447,7 @@ skips pages that hold them, with no error. Software must therefore follow this t
    * - 14
      - ``RAW64``
      - ``STRING8``
-     - only on a part whose chip identifies it as release 1.2
+     - only on a part whose chip identifies it as release 1.2 or later
    * - 15
      - ``RAW64``
      - ``RAW64``
@@ -644,17 +647,18 @@ partition views with release 1.4's top only.
 Bits per key by release
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Use a field of 1 to 3 only on a part known to be release 1.4. Releases 1.0
+Use a field of 1 to 3 only on a part known to be release 1.4 or later. Releases 1.0
 to 1.3 take 1 to 3 as 4 and test four positions of each key. A filter built
 with ``k`` = 2 sets only positions 0 and 1 of each key, so such a part also
 tests positions 2 and 3, which the builder never set, and rejects matching
 rows with no error. Fields 0 and 4 to 15 give the same ``k`` on every
 release.
 
-Telling a release 1.4 part
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Telling a part of release 1.4 or later
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block has no readable version, but you can tell a release 1.4 part from
+The block has no readable version, but you can tell a part of release 1.4 or
+later from
 its behaviour. Load a small filter with ``bits_per_key`` = 1 whose one key
 has only its first position set in its block, probe that key, and read
 whether the row passes.
@@ -701,7 +705,7 @@ with ``a`` = 219 and ``b`` = 27, and its first position, block bit 219, is bit
 3. On any lane, send one selection beat with ``sel_rows`` = 1,
    ``sel_mask`` = 1, ``sel_dense`` = 0 and ``sel_first`` = 1, and one beat on
    column port 0 with data 1 and null 0.
-4. Read ``res_pass`` of the row's result. A release 1.4 part tests position
+4. Read ``res_pass`` of the row's result. A part of release 1.4 or later tests position
    219 alone and passes the row (1). Releases 1.0 to 1.3 take the field as 4,
    also test positions 246, 17 and 44, which are clear, and reject it (0).
    The min-max check accepts the key on every release.

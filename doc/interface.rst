@@ -12,6 +12,9 @@ both ``valid`` and ``ready`` are high at the rising edge of ``clk``. Once
 ``valid`` is high the sender holds it and the beat until the transfer.
 ``ready`` may rise and fall at any time, and never waits for ``valid``.
 Every ``ready`` and every ``valid`` output comes straight from a register.
+A reset ends no transfer at the inputs. The sender may drop ``valid`` during a
+reset, and a beat still offered when ``ready`` rises is taken as the first of
+the new traffic.
 
 Top ports
 ---------
@@ -222,6 +225,8 @@ a type defines are taken and ignored.
      - none
      - taken and ignored
 
+Header bits that the table does not name are ignored.
+
 Page minimum and maximum, and summary minimum and maximum, are raw column
 values in the port's byte order for every key type. For a STRING8 position
 they hold the 8-byte prefix of the page's or the build side's minimum and
@@ -269,13 +274,13 @@ Key settings (``KEYS``)
 
 The reset value is 0xe4eeee23: four positions, ``k`` = 8, not null-aware,
 type code 14 everywhere (RAW64 in releases 1.0 and 1.1, STRING8 in release
-1.2), key ``j`` from port ``j``. The filter is not valid after reset, and a
+1.2 and later), key ``j`` from port ``j``. The filter is not valid after reset, and a
 configuration packet writes every field before the filter can be enabled,
 so the reset types never decide a row. Two positions may name the same
 port. The used ports are those that positions ``0`` to ``key_count`` name.
 A ``bits_per_key`` field of 1 to 3 gives ``k`` = 4 on releases 1.0 to 1.3,
-so write it only to a part known to be release 1.4 (see *Integration
-notes*).
+so write it only to a part known to be release 1.4 or later (see
+*Integration notes*).
 
 Lane registers on the ``cfg_`` bus
 ----------------------------------
@@ -331,8 +336,9 @@ Where requests meet
        reaches the lane, by an inserted empty cycle if need be.
    * - Block write and a probe of the same block
      - Rows whose last key beat is accepted at or before the load packet's
-       first beat see the old block, and rows 24 or more cycles later the new
-       one. In between the order is free, but a row sees one whole block.
+       first beat see the old block, and rows whose last key beat is accepted
+       24 or more cycles after the load packet's last beat the new one. In
+       between the order is free, but a row sees one whole block.
    * - Two writes to one block in one load
      - The later one stands.
    * - Configuration packet against rows in flight

@@ -48,7 +48,8 @@ the result port: ``res_pass`` and ``res_offset``, the row's position in its
 page. The offset is 0 for position 0 of the group that has ``sel_first``
 set, counts every row position of every group of the page, selected or not,
 and wraps from 65,535 to 0 on pages longer than 65,536 rows. Unselected row
-positions give no result.
+positions give no result. After a reset, offsets count from 0 as if the first
+group had ``sel_first`` set.
 
 Admission of column beats
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -57,10 +58,13 @@ The lane keeps a count of the beats owed on each used column port. Accepting
 a selection beat adds ``sel_rows`` (64 for 0) to the count of every port that
 the beat marks dense, and the number of selected positions below
 ``sel_rows`` to the count of every other used port. A column port is ready
-only while its count, less the beats that it holds, is above zero. A column
-beat is therefore never accepted before the selection beat of its group, so
-neither a slow selection port nor a run of empty groups delays a row whose
-key beats have already been taken.
+only while its count, less the beats that it holds, is above zero, and while
+the result FIFO has room for the rows that its beats can complete (see
+`Back-pressure`_). A column beat is therefore never accepted before the
+selection beat of its group, so a slow selection port delays no row whose key
+beats have been taken, and empty groups between such a row and the group ahead
+delay it by one cycle each, two at most, because the lane queues four groups.
+With four groups queued a port can be owed 256 beats.
 
 The lane has no check that a compacted column's beat count agrees with its
 mask. A sender that sends too few or too many beats shifts the rows of that
@@ -121,7 +125,7 @@ is zero.
      - ``f = v``, made canonical, then ``~f`` if ``f[63]`` is set, else
        ``f`` with bit 63 inverted
    * - 14
-     - STRING8 (release 1.2); RAW64 in releases 1.0 and 1.1
+     - STRING8 (release 1.2 and later); RAW64 in releases 1.0 and 1.1
      - ``v`` with its eight bytes reversed: byte 0 (bits 7:0) of ``v``
        becomes bits 63:56
    * - 15
@@ -141,7 +145,7 @@ positive rate but never rejects a matching row.
 
 Code 14 reads as RAW64 on parts of releases 1.0 and 1.1, and the block has no
 readable version. Use code 15 for RAW64 on every part, and code 14 only on a
-part known to be release 1.2 (see *Integration notes*).
+part known to be release 1.2 or later (see *Integration notes*).
 
 A float is made canonical before it is ordered: both zeros become +0 (every
 bit 0), and every NaN (exponent all ones, fraction not zero) becomes the
@@ -189,8 +193,8 @@ positions are ``(a + i*b) mod 256`` for ``i`` from 0 to ``k-1``. As ``b`` is
 odd, the ``k`` positions are distinct. The probe hits when every one of the
 ``k`` bits is set in the block. The filter's builder sets the same bits for
 every key of the build side, with the same rules for unused and null words.
-``k`` is 4 to 8 in releases 1.0 to 1.3, and release 1.4 takes 1 to 8 (see
-`Bits per key`_).
+``k`` is 4 to 8 in releases 1.0 to 1.3, and release 1.4 and later take 1 to 8
+(see `Bits per key`_).
 
 Bits per key
 ~~~~~~~~~~~~
@@ -207,7 +211,7 @@ releases. Page pruning does not read ``k``.
 
    * - Field
      - Releases 1.0 to 1.3
-     - Release 1.4
+     - Release 1.4 and later
    * - 0
      - 4
      - 4
@@ -221,7 +225,7 @@ releases. Page pruning does not read ``k``.
      - 8
      - 8
 
-The reset value keeps ``k`` = 8. Field 0 stays at 4 in release 1.4, so that
+The reset value keeps ``k`` = 8. Field 0 stays at 4 in release 1.4 and later, so that
 software which leaves the field at 0 gets the same ``k`` on every release.
 
 A large build side gets fewer false positives with fewer bits per key. The
@@ -363,7 +367,9 @@ lanes normalize keys, and finds for each position:
 The page is skipped (``skip_page`` = 1) when the filter is valid and at least
 one used position has neither. Otherwise it is kept. A page whose row count
 is zero is skipped while the filter is valid. A position whose three beats
-did not all arrive before ``pstat_last`` counts as possible.
+did not all arrive before ``pstat_last`` counts as possible. Minimum and
+maximum are taken in the order of the normalized key, so a float column that
+holds NaN has NaN as its maximum.
 
 Every statistics packet gives exactly one decision on the skip port, in
 packet order.
@@ -377,7 +383,8 @@ type. The formats are in *Marialite-RTF interface*. In brief:
 
 * A configuration packet (type 2) carries the key count, bits per key, the
   null-aware flag, the key types and the key map, and then the summaries of
-  the used positions as raw column values. It clears the filter-valid bit at
+  the used positions as raw column values, each minimum and maximum taken in
+  the order of the normalized key. It clears the filter-valid bit at
   its header, before any of its settings is changed. A STRING8 summary is
   sent as the port value of its prefix (byte 0 in bits 7:0), never already
   reversed, since the top normalizes it like a key.
@@ -428,6 +435,12 @@ last key-column beat is accepted:
 * Statistics packets are decided in packet order with the state left by every
   earlier packet.
 
+A selection beat accepted at or before the header takes the old used ports,
+and one accepted 24 or more cycles after the packet's last beat the new ones.
+When the used ports change, send no selection beat in between, and have the
+last key beat of every row of earlier groups accepted at or before the enable
+packet's header.
+
 The configuration packet clears the filter-valid bit first, so while
 settings and summaries change every row passes and every page is kept. A
 row therefore never sees a filter that is valid but incomplete. The
@@ -437,14 +450,15 @@ packets and then the enable packet.
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Without back-pressure on the result port, a row's result is presented on
-``res_valid`` eight to ten cycles after the cycle in which its last
-key-column beat is accepted: eight in steady traffic, and up to ten for a row
-that waits behind a group boundary in alignment. The bound that the scan cluster relies on is 14 cycles.
+Latency counts the rising edges of ``clk`` from the one that accepts the last
+beat to the first at which the result or decision can be taken.
 
-Without back-pressure on the skip port, a page's decision is presented on
-``skip_valid`` four cycles after the cycle in which the last beat of its
-statistics packet is accepted. The bound is 6 cycles.
+Without back-pressure on the result port, a row's result can be taken 9
+cycles after its last key-column beat in steady traffic, and up to 12 cycles
+after it when the row waits in alignment behind a group boundary and empty
+groups. Without back-pressure on the skip port, a page's decision can be taken
+5 cycles after the last beat of its statistics packet. The bounds that the
+scan cluster relies on, 14 and 6 cycles, count the same way.
 
 With every port offered a beat every cycle and ``res_ready`` high, every lane
 takes one row a cycle. Block loads at the full rate reduce that only when
@@ -454,18 +468,31 @@ Back-pressure
 ~~~~~~~~~~~~~
 
 A lane's results wait in a result FIFO of 16 entries, the result port's
-register among them. Alignment passes a row
-only while the FIFO has a free entry for it and for every row in flight, so
-the pipeline never stalls and the SRAM read is never held. With ``res_ready``
-low the lane stops taking rows after the FIFO is full. The skip port has a
-FIFO of 4 decisions in the same way, and the page-statistics port stops at a
-statistics packet's header while it has no free entry.
+register among them. Alignment passes a row only while the FIFO has a free
+entry for it and for every row in flight, so the pipeline never stalls and
+the SRAM read is never held. The column ports take beats only while four
+entries are free, because the skid buffers can hold two complete rows and two
+rows can leave before a beat is taken. A row whose key beats are taken is
+therefore passed as it would be without back-pressure and is decided with the
+state that `Configuration changes against rows in flight`_ gives, however long
+``res_ready`` stays low. With ``res_ready`` low the lane stops taking column
+beats once the FIFO is nearly full.
+
+The skip port has a FIFO of 4 decisions, and a decision's entry is reserved
+when its statistics header is accepted. The page-statistics port stops at
+every packet header while no entry is free, since its ready is registered
+before the header's type is seen. It also closes for one cycle after taking a
+configuration header and for two after a configuration flags beat (every
+third body beat), while the parser writes their registers, so every beat
+reaches the parser in the cycle after it is accepted.
 
 Pipeline
 --------
 
-Cycles count from 0, the cycle in which a row's last key-column beat is
-accepted.
+Cycle 0 ends with the edge that accepts a row's last key-column beat or a
+statistics packet's last beat, as in `Reset`_. The result or decision is in
+its port register in the last cycle of each table and can be taken at the edge
+that ends it.
 
 .. list-table:: Lane pipeline
    :header-rows: 1
@@ -525,6 +552,9 @@ accepted.
      - ``top_prune``
      - compared with the summaries, positions collected
    * - 4
+     - ``top_prune``
+     - page decision formed, into the skip queue
+   * - 5
      - ``top_prune``
      - page decision in the skip port register
 
@@ -647,7 +677,7 @@ level.
        handled normally.
 
 After a reset the filter is not valid, the key settings are their reset
-values (four key positions, key ``j`` from column port ``j``, type RAW64, 8
+values (four key positions, key ``j`` from column port ``j``, type code 14, 8
 bits per key, not null-aware), every row passes and every page is kept until
 the next enable packet. A reset in the middle of a load leaves the SRAMs with
 some old and some new blocks, which the filter-valid bit hides.
