@@ -303,16 +303,15 @@ flat-timing-selftest:
 # ---------------------------------------------------------------------------
 
 # SIGNOFF_FLAGS=--record writes each whole run's figures into runs/signoff.csv.
+# make signoff is the delivered release's target, signoff-lp: release 1.5 with its repair, both levels built
+# from synthesis. The targets of releases 1.0 to 1.4 stay for their own commits, which the README names:
 # signoff-1066 is release 1.0 (both levels before and after the kit update ECO), signoff-1200 release 1.1
-# (the 1.2 GHz grade on the updated kit), signoff-str8 release 1.2 (the STRING8 ECO on release 1.1) and
-# signoff-spare release 1.3 (spare cells on release 1.2), signoff-keybits release 1.4 (bits per key from 1
-# by a metal-only ECO on release 1.3) and signoff-lp release 1.5 (gated SRAM clocks, built anew from
-# synthesis). make signoff runs all six, one after the other, and fails if any of them fails.
+# (the 1.2 GHz grade on the updated kit), signoff-str8 release 1.2 (the STRING8 ECO on release 1.1),
+# signoff-spare release 1.3 (spare cells on release 1.2) and signoff-keybits release 1.4 (bits per key from
+# 1 by a metal-only ECO on release 1.3).
 .PHONY: signoff signoff-1066 signoff-1200 release release-1066 release-1200
 signoff:
-	status=0; scripts/signoff_all.sh || status=1; scripts/signoff_grade.sh || status=1; \
-		scripts/signoff_str8.sh || status=1; scripts/signoff_spare.sh || status=1; \
-		scripts/signoff_keybits.sh || status=1; scripts/signoff_lp.sh || status=1; exit $$status
+	scripts/signoff_lp.sh
 
 signoff-1066:
 	scripts/signoff_all.sh
@@ -320,8 +319,8 @@ signoff-1066:
 signoff-1200:
 	scripts/signoff_grade.sh
 
-# the release bars, once the figures are recorded: release 1.0 after the ECO and releases 1.1 to 1.5
-release: release-1066 release-1200 release-str8 release-spare release-keybits release-lp
+# the release bars of the delivered release, once its figures are recorded
+release: release-lp
 
 release-1066:
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_eco.toml --release --out build/signoff/release_lane

@@ -1,8 +1,9 @@
 # Release 1.5: the low-power version of the 1.2 GHz grade, with gated SRAM clocks
-# Included at the end of the Makefile, after mk/keybits.mk, whose release 1.4 databases it compares with.
+# Included at the end of the Makefile, after mk/keybits.mk.
 # Both levels are built from synthesis by the Makefile's own stages with GRADE=lp (mk/grade.mk), which
 # take release 1.5's patched RTL, its constraints and its clock tree step, and each gets spare islands by
-# release 1.3's stage. Releases 1.0 to 1.4 stay as they are.
+# release 1.3's stage. The ECO stages of releases 1.0 and 1.2 to 1.4 take no part; release 1.1's layouts,
+# built by the same stages with GRADE=1200, are the start that the footprint and pins are compared with.
 
 LP_ROOT   := build/lp
 LP_SRC    := $(LP_ROOT)/src
@@ -25,12 +26,20 @@ LP_LANE_FINAL := $(LP_LANE_BUILD)/8_final/8_final.odb
 LP_LANE_DIR   := $(LP_ROOT)/spare/mrtf_lane
 LP_TOP_DIR    := $(LP_ROOT)/mrtf_top
 LP_TOP_FLOW   := $(LP_ROOT)/flow-top
-# release 1.4's final layouts, which release 1.5 replaces in the same footprint
+# release 1.4's final layouts, for the clock report against release 1.4
 LP_BASE_LANE  := $(KEYBITS_LANE_DIR)/mrtf_lane
 LP_BASE_TOP   := $(KEYBITS_TOP_DIR)/mrtf_top
+# release 1.1's final layouts and the top's copy of its partition abstract
+LP_START_LANE := build/g1200/flow/mrtf_lane/8_final/8_final.def
+LP_START_TOP  := build/g1200/flow-top/11_final.def
+LP_START_LEF  := build/g1200/flow-top/views/mrtf_lane.lef
 
 .PHONY: lp-lane-final lp-lane lp-lane-gds lp-lane-views lp-top-views lp-top lp-top-gds lp lp-check \
-	lp-lane-signoff lp-top-signoff lp-drop signoff-lp release-lp lp-top-odb lp-top-place lp-top-final
+	lp-lane-signoff lp-top-signoff lp-drop signoff-lp release-lp lp-top-odb lp-top-place lp-top-final lp-start
+
+# release 1.1's layouts, the [frozen] start of both configurations
+lp-start: kit
+	$(MAKE) --no-print-directory GRADE=1200 top-final
 
 # partition: synthesis to the final database by the Makefile's stages
 lp-lane-final: lp-src kit
@@ -69,13 +78,13 @@ lp-lane-views: lp-lane
 			> $(LP_LANE_DIR)/views/$$corner.log 2>&1" || exit 1; \
 	done
 
-# top: release 1.5's partition views, whose abstract must be the one that the top was laid out with
-lp-top-views: lp-lane-views
+# top: release 1.5's partition views, whose abstract must be release 1.1's
+lp-top-views: lp-lane-views lp-start
 	mkdir -p $(LP_TOP_DIR)/views
 	cp $(addprefix $(LP_LANE_DIR)/views/mrtf_lane,_SS.lib _TT.lib _FF.lib) $(LP_TOP_DIR)/views/
 	flow/top/clip_abstract.py $(LP_LANE_DIR)/views/mrtf_lane.lef $(LP_TOP_DIR)/views/mrtf_lane.lef
-	cmp $(LP_TOP_DIR)/views/mrtf_lane.lef $(STR8_TOP_LEF) \
-		|| { echo "lp-top-views: release 1.5's abstract differs from the one that the top holds"; exit 1; }
+	cmp $(LP_TOP_DIR)/views/mrtf_lane.lef $(LP_START_LEF) \
+		|| { echo "lp-top-views: release 1.5's abstract differs from release 1.1's"; exit 1; }
 
 # top: synthesis to the final database by the Makefile's stages, on the partition's spare views
 # The partition's own views of its final database before the spares are never built.
@@ -166,10 +175,10 @@ lp-check-selftest: lp-lane
 		SPARE_SELFTEST_DIR=$(LP_ROOT)/check_selftest scripts/spare_check_selftest.sh
 
 # the sign-off command on both levels, the drop at full probe rate, and the release bars
-lp-lane-signoff: lp-src keybits-ref lp-lane-gds lp-lane-views
+lp-lane-signoff: lp-src lp-start lp-lane-gds lp-lane-views
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_lane_lp.toml --out build/signoff/mrtf_lane_lp $(SIGNOFF_FLAGS)
 
-lp-top-signoff: lp-src keybits-ref lp-top-gds lp-top-odb
+lp-top-signoff: lp-src lp-start lp-top-gds lp-top-odb
 	$(SIGNOFF) run -j $(THREADS) signoff/mrtf_top_lp.toml --out build/signoff/mrtf_top_lp $(SIGNOFF_FLAGS)
 
 lp-lane-drop: lp-src lp-lane-gds

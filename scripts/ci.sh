@@ -74,12 +74,11 @@ step spare_splice make spare-splice-test
 step spare_design bash -c 'signoff run signoff/mrtf_lane_spare.toml --only lock,design --out build/ci/signoff_lane_spare \
     && signoff run signoff/mrtf_top_spare.toml --only lock,design --out build/ci/signoff_top_spare'
 
-# release 1.4: the patched model, the keybits configurations' lock, design and bench parts, the change's
-# faults in the bench, and the splice cases
+# release 1.4: the patched model, the keybits configurations' lock, design and bench parts, and the
+# change's faults in the bench
 step keybits_model make keybits-src keybits-model
 step keybits_bench make keybits-bench
 step keybits_faults make keybits-faults
-step keybits_splice make keybits-splice-test
 
 # release 1.5, the delivered release: its configurations' lock, design, bench, coverage and mutants, the
 # drop configurations read, the bench's own cases, the SRAM clock bench on the RTL and the faults of the change

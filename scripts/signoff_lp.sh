@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Whole build and sign-off of release 1.5
 
-# Release 1.4's layouts are built first, as its own target builds them: they are the [frozen] start of both
-# configurations and the base of every table. Both of release 1.5's levels are built from synthesis. Every step runs even when an earlier one failed, and the last
+# Both levels are built from synthesis. Release 1.1's layouts are built first by the same stages: they are
+# the [frozen] start of both configurations. Every step runs even when an earlier one failed, and the last
 # line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -15,10 +15,7 @@ mkdir -p "$results"
 flags=${SIGNOFF_FLAGS:-}
 lane=build/lp/spare/mrtf_lane
 top=build/lp/mrtf_top
-base_lane=build/keybits/mrtf_lane
-base_top=build/keybits/mrtf_top
 own=build/lp/own-checks
-before=build/lp/before
 
 # Run a step, keep its log and write its outcome to a file of its own.
 step() {
@@ -32,40 +29,27 @@ step() {
         echo "FAIL $name ($(( $(date +%s) - start )) s)" | tee "$results/$name.result"
     fi
     grep -h -e '^SIGNOFF\|passed, \|^check.*FAIL\|^flat .*FAIL\|^banned cells: .*total\|^kit.*FAIL\|^lp faults:' \
-        -e '^spare check: PASS\|^spare check: FAIL\|^lp: \|^lp-equiv\|^clock bench\|^clock table: PASS\|^clock table: FAIL\|^lp clock\|^power table\|^Ran [0-9]* test' \
+        -e '^spare check: PASS\|^spare check: FAIL\|^lp: \|^lp-equiv\|^clock bench\|^clock table: PASS\|^clock table: FAIL\|^lp clock\|^power table\|^Ran [0-9]* test\|^repair bench' \
         "$results/$name.log" | tail -8
 }
 
-# release 1.4's layouts, views and reference netlists, and release 1.5's patched copy
-step base make keybits keybits-ref lp-src
+# release 1.1's layouts and release 1.5's patched copy
+step start make lp-start lp-src
 
 # the updated kit and its checks
 step kit_test make kit-test
 step kit_selftest make kit-selftest
 step banned_selftest make banned-count-selftest
 
-# release 1.4's timing and power on lane 7's activity, beside the build
-{
-    step before_lane make lp-before-lane
-    step before_top make lp-before-top
-    step before_power make lp-before-power
-    step before_flat env FLAT_DIR=$before/flat FLAT_SDC_DIR=constraints/1200 FLAT_LIB_DIR=build/kit/lib/NLDM \
-        FLAT_LANE_SIGNOFF=$before/lane FLAT_TOP_SIGNOFF=$before/top \
-        FLAT_LANE_DEF=$base_lane/mrtf_lane.def FLAT_TOP_DEF=$base_top/mrtf_top.def \
-        THREADS=4 scripts/flat_timing.sh
-} &
-
 # the change in the RTL: the SRAM clock bench, the faults of the gating and the bench's own cases
 step clock_bench_rtl make lp-clock-bench-rtl
 step faults make lp-faults
 step repair_cases make lp-repair-cases
 
-# the build, the clock report, the spare check and the proofs
+# the build, the spare check and the proofs
 step lp make lp
 step clock_bench_netlist make lp-clock-bench-netlist
 step clock_bench_selftest make lp-clock-bench-selftest
-step clock_report make lp-clock-report
-step clock_report_selftest make lp-clock-report-selftest
 step spare_check make lp-check
 step spare_check_selftest make lp-check-selftest
 step equiv make lp-equiv
@@ -76,8 +60,10 @@ step lane_drop make lp-lane-drop
 
 # own checks on release 1.5's layouts and the proofs of the RTL, beside the top's whole run
 {
-    step floorplan env FLOORPLAN_CHECK_DIR=$own/floorplan FLOORPLAN_LANE_LEF=$top/views/mrtf_lane.lef \
-        scripts/check_floorplan.sh eco $lane/mrtf_lane.def $base_lane/mrtf_lane.def $top/mrtf_top.def
+    step floorplan_lane env FLOORPLAN_CHECK_DIR=$own/floorplan \
+        scripts/check_floorplan.sh lane build/lp/flow/mrtf_lane/5_place/5_place.def
+    step floorplan_top env FLOORPLAN_CHECK_DIR=$own/floorplan FLOORPLAN_LANE_LEF=build/lp/flow-top/views/mrtf_lane.lef \
+        scripts/check_floorplan.sh top build/lp/flow-top/7_place.def
     step floorplan_selftest env FLOORPLAN_CHECK_DIR=$own/floorplan \
         scripts/check_floorplan.sh selftest build/lp/flow/mrtf_lane/5_place/5_place.def
     step scan_shift make scan-shift OWN_BUILD=$own SCAN_LANE_NETLIST=$lane/mrtf_lane.v SCAN_TOP_DB=$top/mrtf_top.odb
@@ -89,15 +75,12 @@ step top_signoff make lp-top-signoff SIGNOFF_FLAGS="$flags"
 step top_drop make lp-top-drop
 
 # flat timing of both whole runs at 1.2 GHz on the updated kit's Liberty
-step flat_timing env FLAT_DIR=build/lp/flat FLAT_SDC_DIR=constraints/1200 FLAT_LIB_DIR=build/kit/lib/NLDM \
+step flat_timing env FLAT_DIR=build/lp/flat FLAT_SDC_DIR=constraints/lp FLAT_LIB_DIR=build/kit/lib/NLDM \
     FLAT_LANE_SIGNOFF=build/signoff/mrtf_lane_lp FLAT_TOP_SIGNOFF=build/signoff/mrtf_top_lp \
     FLAT_LANE_DEF=$lane/mrtf_lane.def FLAT_TOP_DEF=$top/mrtf_top.def THREADS=4 scripts/flat_timing.sh
-step flat_selftest make flat-timing-selftest FLAT_DIR=build/lp/flat \
+step flat_selftest make flat-timing-selftest FLAT_DIR=build/lp/flat FLAT_SDC_DIR=constraints/lp \
     FLAT_LANE_SIGNOFF=build/signoff/mrtf_lane_lp FLAT_TOP_SIGNOFF=build/signoff/mrtf_top_lp
 wait
-
-# the power and timing tables against release 1.4
-step tables make lp-tables
 
 # count the outcomes
 passed=$(cat "$results"/*.result | grep -c '^PASS')

@@ -11,15 +11,16 @@ kit = "build/kit"
 synth = "build/lp/flow/mrtf_lane/synth.v"
 def = "build/lp/spare/mrtf_lane/mrtf_lane.def"
 gds = "build/lp/spare/mrtf_lane/mrtf_lane.gds"
-start = "build/keybits/mrtf_lane/mrtf_lane.def"
+start = "build/g1200/flow/mrtf_lane/8_final/8_final.def"
 
 [files]
 synth = "$synth"
 def = "$def"
 gds = "$gds"
 
-# Release 1.5 drops into release 1.4's footprint: its final partition is the start.
+# Every release since 1.1 keeps release 1.1's footprint and pins, so its final partition, built from
+# synthesis by the grade's own stages, is the start.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 replaces release 1.4's partition in the same footprint and pins"
+reason = "release 1.5 replaces the partition of releases 1.1 to 1.4 in the same footprint and pins"

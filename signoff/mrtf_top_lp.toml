@@ -15,7 +15,7 @@ gds = "build/lp/mrtf_top/mrtf_top.gds"
 views = "build/lp/mrtf_top/views"
 lane_gds = "build/lp/spare/mrtf_lane/mrtf_lane.gds"
 odb = "build/lp/mrtf_top/mrtf_top_frozen.odb"
-start = "build/keybits/mrtf_top/mrtf_top.def"
+start = "build/g1200/flow-top/11_final.def"
 
 # The final layout is compared as a database written by the command's own layout tool from the final DEF,
 # which writes back that DEF byte for byte (make lp-top-odb).
@@ -25,11 +25,12 @@ def = "$def"
 odb = "$odb"
 gds = "$gds"
 
-# Release 1.5 drops into release 1.4's place in the chip: its final top is the start.
+# Every release since 1.1 keeps release 1.1's footprint and pins, so its final top, built from synthesis
+# by the grade's own stages, is the start.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 replaces release 1.4's top in the same footprint and pins"
+reason = "release 1.5 replaces the top of releases 1.1 to 1.4 in the same footprint and pins"
 
 [[macro]]
 name = "mrtf_lane"
