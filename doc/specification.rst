@@ -541,7 +541,7 @@ that ends it.
      - Work
    * - 0
      - ``top_pstat``
-     - last beat accepted into the skid buffer
+     - last beat accepted into the port register
    * - 1
      - ``top_pstat``
      - beat parsed, position and field decoded

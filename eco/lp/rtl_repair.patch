@@ -107,10 +107,12 @@
      output wire        credit_take,
  
      output reg         stat_clear,
-@@ -54,8 +54,50 @@
+@@ -54,38 +54,70 @@
  
      localparam [3:0] KEY_RAW = 4'd15;
  
+-    // Buffer the port
+-    reg        ready;
 +    // Follow the packets as their beats are accepted
 +    // The parser holds a configuration header for one extra cycle and a flags
 +    // beat for two, so the port closes for as long after taking one. Every
@@ -154,29 +156,56 @@
 +    // since ready is set before the header's type is seen.
 +    assign credit_take = accept_header & (pstat_data[63:60] == TYPE_STAT);
 +
-     // Buffer the port
--    reg        ready;
++    // Register the accepted beat
++    // The port is closed while the parser holds a beat, so the register is
++    // always free when a beat is taken.
      reg        head_valid;
      reg        head_last;
      reg [63:0] head_data;
-@@ -64,7 +106,6 @@
-     reg [63:0] spare_data;
+-    reg        spare_valid;
+-    reg        spare_last;
+-    reg [63:0] spare_data;
  
      wire consume;
 -    wire accept = pstat_valid & ready;
-     wire head_free = ~head_valid | consume;
-     wire spare_valid_next = spare_valid ? ~head_free : accept & ~head_free;
+-    wire head_free = ~head_valid | consume;
+-    wire spare_valid_next = spare_valid ? ~head_free : accept & ~head_free;
  
-@@ -93,7 +134,7 @@
+     always @(posedge clk) begin
+-        if (ready) begin
+-            spare_data <= pstat_data;
+-            spare_last <= pstat_last;
+-        end
+-        if (head_free) begin
+-            head_data <= spare_valid ? spare_data : pstat_data;
+-            head_last <= spare_valid ? spare_last : pstat_last;
++        if (accept) begin
++            head_data <= pstat_data;
++            head_last <= pstat_last;
+         end
+     end
+ 
+     always @(posedge clk) begin
+         if (!core_rst_n) begin
+             head_valid <= 1'b0;
+-            spare_valid <= 1'b0;
+         end else begin
+-            head_valid <= head_free ? spare_valid | accept : 1'b1;
+-            spare_valid <= spare_valid_next;
++            head_valid <= accept | head_valid & ~consume;
+         end
+     end
+ 
+@@ -93,7 +125,7 @@
          if (!port_rst_n) begin
              ready <= 1'b0;
          end else begin
 -            ready <= ~spare_valid_next;
-+            ready <= ~spare_valid_next & (quiet_next == 2'd0) & (in_packet_next | credit_room);
++            ready <= (quiet_next == 2'd0) & (in_packet_next | credit_room);
          end
      end
  
-@@ -128,11 +169,10 @@
+@@ -128,11 +160,10 @@
      // Hold a beat that writes more than one register
      // A configuration header writes CONTROL and then KEYS, and a flags beat
      // writes SUM_MIN, SUM_MAX and SUM_FLAGS, one write a cycle.
@@ -189,7 +218,7 @@
  
      wire emit = config_header | enable_header | load_body | flags_beat;
  
-@@ -199,7 +239,6 @@
+@@ -199,7 +230,6 @@
      assign keys_null_aware = head_data[6];
      assign valid_clear = header_hold;
      assign valid_set = enable_header;
