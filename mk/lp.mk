@@ -219,3 +219,20 @@ lp-picture: lp-lane
 
 # proofs of release 1.5's netlists, and of its RTL against release 1.4's
 include tools/lp_equiv.mk
+
+# the SRAM input paths of the partition's whole run at every corner, and the report on a bad input: the
+# func clock cut to 300 ps must fail on setup
+LP_SRAM_PATHS = scripts/sram_paths.sh build/signoff/mrtf_lane_lp $(LP_LANE_DIR)/mrtf_lane.v
+.PHONY: lp-sram-paths lp-sram-paths-selftest
+lp-sram-paths:
+	$(LP_SRAM_PATHS) $(LP_SDC_DIR)/mrtf_lane_func.sdc SS TT FF
+
+lp-sram-paths-selftest:
+	mkdir -p $(LP_ROOT)/sram_paths_selftest
+	sed -E 's/-period [0-9.]+ /-period 300 /' $(LP_SDC_DIR)/mrtf_lane_func.sdc > $(LP_ROOT)/sram_paths_selftest/func.sdc
+	grep -q -- '-period 300 ' $(LP_ROOT)/sram_paths_selftest/func.sdc
+	if SRAM_PATHS_DIR=$(LP_ROOT)/sram_paths_selftest $(LP_SRAM_PATHS) $(LP_ROOT)/sram_paths_selftest/func.sdc SS \
+		| tee $(LP_ROOT)/sram_paths_selftest/run.log; then \
+		echo "sram paths self-test: FAIL, the 300 ps clock passed"; exit 1; fi
+	grep -q '^sram paths SS: FAIL .* setup slack -' $(LP_ROOT)/sram_paths_selftest/run.log
+	@echo "sram paths self-test: PASS, the 300 ps clock failed on setup"

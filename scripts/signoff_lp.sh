@@ -29,7 +29,7 @@ step() {
         echo "FAIL $name ($(( $(date +%s) - start )) s)" | tee "$results/$name.result"
     fi
     grep -h -e '^SIGNOFF\|passed, \|^check.*FAIL\|^flat .*FAIL\|^banned cells: .*total\|^kit.*FAIL\|^lp faults:' \
-        -e '^spare check: PASS\|^spare check: FAIL\|^lp: \|^lp-equiv\|^clock bench\|^clock table: PASS\|^clock table: FAIL\|^lp clock\|^power table\|^Ran [0-9]* test\|^repair bench' \
+        -e '^spare check: PASS\|^spare check: FAIL\|^lp: \|^lp-equiv\|^clock bench\|^clock table: PASS\|^clock table: FAIL\|^lp clock\|^power table\|^Ran [0-9]* test\|^repair bench\|^sram paths' \
         "$results/$name.log" | tail -8
 }
 
@@ -57,6 +57,10 @@ step equiv make lp-equiv
 # whole run of the partition, which the top's levels check reads, and its drop at full probe rate
 step lane_signoff make lp-lane-signoff SIGNOFF_FLAGS="$flags"
 step lane_drop make lp-lane-drop
+
+# the SRAM input paths of that run at every corner, with the SRAM's checks derated, and the report's self-test
+step sram_paths make lp-sram-paths
+step sram_paths_selftest make lp-sram-paths-selftest
 
 # own checks on release 1.5's layouts and the proofs of the RTL, beside the top's whole run
 {
