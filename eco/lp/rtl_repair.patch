@@ -107,7 +107,7 @@
      output wire        credit_take,
  
      output reg         stat_clear,
-@@ -54,38 +54,70 @@
+@@ -54,38 +54,71 @@
  
      localparam [3:0] KEY_RAW = 4'd15;
  
@@ -158,7 +158,8 @@
 +
 +    // Register the accepted beat
 +    // The port is closed while the parser holds a beat, so the register is
-+    // always free when a beat is taken.
++    // free in every cycle in which ready is high. It loads in each of them,
++    // which keeps the late pstat_valid out of its enables.
      reg        head_valid;
      reg        head_last;
      reg [63:0] head_data;
@@ -172,14 +173,13 @@
 -    wire spare_valid_next = spare_valid ? ~head_free : accept & ~head_free;
  
      always @(posedge clk) begin
--        if (ready) begin
+         if (ready) begin
 -            spare_data <= pstat_data;
 -            spare_last <= pstat_last;
 -        end
 -        if (head_free) begin
 -            head_data <= spare_valid ? spare_data : pstat_data;
 -            head_last <= spare_valid ? spare_last : pstat_last;
-+        if (accept) begin
 +            head_data <= pstat_data;
 +            head_last <= pstat_last;
          end
@@ -196,7 +196,7 @@
          end
      end
  
-@@ -93,7 +125,7 @@
+@@ -93,7 +126,7 @@
          if (!port_rst_n) begin
              ready <= 1'b0;
          end else begin
@@ -205,7 +205,7 @@
          end
      end
  
-@@ -128,11 +160,10 @@
+@@ -128,11 +161,10 @@
      // Hold a beat that writes more than one register
      // A configuration header writes CONTROL and then KEYS, and a flags beat
      // writes SUM_MIN, SUM_MAX and SUM_FLAGS, one write a cycle.
@@ -218,7 +218,7 @@
  
      wire emit = config_header | enable_header | load_body | flags_beat;
  
-@@ -199,7 +230,6 @@
+@@ -199,7 +231,6 @@
      assign keys_null_aware = head_data[6];
      assign valid_clear = header_hold;
      assign valid_set = enable_header;
