@@ -10,7 +10,8 @@ STAGE := scripts/stage.sh
 STAMPS := $(BUILD_ROOT)/stamps
 
 LANE_FLOW_SCRIPTS := $(LANE_SETUP) $(SDC_DIR)/mrtf_lane_flow.sdc $(SDC_DIR)/mrtf_lane_func.sdc $(GRADE_INPUTS)
-TOP_FLOW_SCRIPTS := flow/top/settings.tcl $(SDC_DIR)/mrtf_top_func.sdc $(SDC_DIR)/mrtf_top_shift.sdc $(GRADE_INPUTS)
+TOP_FLOW_SCRIPTS := flow/top/settings.tcl $(SDC_DIR)/mrtf_top_func.sdc $(SDC_DIR)/mrtf_top_shift.sdc \
+	$(wildcard $(SDC_DIR)/mrtf_top_layout.sdc) $(GRADE_INPUTS)
 LANE_DEF := $(LANE_BUILD)/5_place/5_place.def
 TOP_DEF := $(TOP_BUILD)/7_place.def
 
@@ -122,10 +123,11 @@ lane-reports: lane-place
 lane-picture: lane-place
 	$(VIEW_LANE) > $(LANE_BUILD)/5_place/picture.log 2>&1
 
-# reduced copy of release 1.5's partition picture for the README
+# reduced copy of the delivered release's partition picture for the README
 .PHONY: small-picture
 small-picture:
-	OPENBLAS_NUM_THREADS=1 python3 scripts/small_picture.py doc/images/mrtf_lane_lp.png doc/images/mrtf_lane_lp_small.png --width 520
+	OPENBLAS_NUM_THREADS=1 python3 scripts/small_picture.py doc/images/mrtf_lane_lp_repair.png \
+		doc/images/mrtf_lane_lp_repair_small.png --width 520
 
 # partition: equivalence of the synthesized and placed netlists with the RTL
 $(EQUIV_DIR)/.folders:

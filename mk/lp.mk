@@ -212,10 +212,18 @@ lp-tables:
 		--flat-before $(LP_ROOT)/before/flat --flat-after $(LP_ROOT)/flat --lane-drop build/signoff/mrtf_lane_lp_drop \
 		--top-drop build/signoff/mrtf_top_lp_drop --top-drop-config signoff/mrtf_top_lp_drop.toml --out $(LP_ROOT)/tables.md
 
-# picture of the partition with the SRAM gates and the clock tree marked
+# pictures of both levels: the partition with the SRAM gates and the clock tree marked, the top with its
+# spare islands
+LP_PICTURE     ?= doc/images/mrtf_lane_lp_repair.png
+LP_TOP_PICTURE ?= doc/images/mrtf_top_lp_repair.png
+.PHONY: lp-picture lp-top-picture
 lp-picture: lp-lane
-	QT_QPA_PLATFORM=offscreen LP_LANE_DIR=$(LP_LANE_DIR) LP_PICTURE=doc/images/mrtf_lane_lp.png \
+	QT_QPA_PLATFORM=offscreen LP_LANE_DIR=$(LP_LANE_DIR) LP_PICTURE=$(LP_PICTURE) \
 		PLATFORM_DIR=$(KIT_DIR) $(VIEWER) -no_splash -exit flow/lp/picture.tcl > $(LP_LANE_DIR)/picture.log 2>&1
+
+lp-top-picture: lp-top
+	QT_QPA_PLATFORM=offscreen SPARE_LEVEL=top SPARE_DIR=$(LP_TOP_DIR) SPARE_PICTURE=$(LP_TOP_PICTURE) \
+		PLATFORM_DIR=$(KIT_DIR) $(VIEWER) -no_splash -exit flow/spare/picture.tcl > $(LP_TOP_DIR)/picture.log 2>&1
 
 # proofs of release 1.5's netlists, and of its RTL against release 1.4's
 include tools/lp_equiv.mk

@@ -89,6 +89,11 @@ proc read_flow_constraints {} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
+
+    # add the grade's own layout margins
+    if {[file exists $::sdc_dir/mrtf_top_layout.sdc]} {
+        read_sdc $::sdc_dir/mrtf_top_layout.sdc
+    }
 }
 
 # Return a clock pin's arrival at a scene, midway between early and late, as the port budgets measure it.
