@@ -817,7 +817,7 @@ filter after one.
 
    * - Target
      - What it does
-   * - ``make signoff-lp``
+   * - ``make signoff-lp`` (on release 1.5's commit)
      - builds release 1.4's layouts, builds release 1.5 from synthesis,
        runs the SRAM clock bench, the faults of the change, the clock report
        against release 1.4, the spare check and the proofs, signs off both
@@ -828,6 +828,45 @@ filter after one.
        are recorded
    * - ``make handoff-lp``
      - release 1.5's views of both levels, with the spare tables
+
+Release 1.5.2: the repair of release 1.5
+----------------------------------------
+
+Release 1.5.2 replaces release 1.5 with the same function, pins, pin order,
+footprint, supply pins and budgets, and a driver written for release 1.5
+runs unchanged. Three things behave differently at the ports:
+
+* A lane takes column beats only while its result FIFO has four free entries.
+  With ``res_ready`` low the lane stops taking beats a little earlier than
+  release 1.5 did, and every row whose beats it took is decided with the state
+  of the cycles after its last key beat.
+* The page-statistics port stops at every packet header, not only a
+  statistics header, while the skip FIFO has no free entry, and it drops
+  ``pstat_ready`` for one cycle after a configuration header and two after each
+  flags beat. A sender that holds ``skip_ready`` low can therefore hold up a
+  configuration packet until a decision is taken.
+* A column port can be owed 256 beats (four queued groups of 64 rows), where
+  release 1.5 hung.
+
+The hand-off constraints are ``constraints/lp``, which derate the SRAM's
+setup and hold checks by 10% as well as its delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make signoff-lp``
+     - builds release 1.1's layouts for the footprint comparison, builds both
+       levels of release 1.5.2 from synthesis with their spare islands, runs
+       the SRAM clock bench, the faults of the gating, the bench's own cases,
+       the spare check and the proofs, signs off both levels and the drop
+       configurations, reports the SRAM input paths, and runs the own checks
+       and flat timing
+   * - ``make release-lp``
+     - the release bars of both configurations, once the figures are recorded
+   * - ``make handoff-lp``
+     - the views of both levels, with the spare tables
 
 Release 1.6: the wide-memory version
 ------------------------------------

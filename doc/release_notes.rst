@@ -55,6 +55,144 @@ layouts built from commit ``24bfcc2`` and checked with ``37e890b``:
      - 0.81%, 1.85%
      - 0.61%, 1.05%
 
+Release 1.6's RTL is built on release 1.5's patched copy, so it carries release
+1.5.2's repair, and its constraints derate the SRAM's checks as release
+1.5.2's do. The figures above come from layouts built before the repair, and
+release 1.6's top is now release 1.5.2's. Neither has been built or run
+again since.
+
+Release 1.5.2: the repair of release 1.5
+----------------------------------------
+
+Release 1.5.2 is release 1.5 with three defects of its RTL mended and its
+SRAM checks derated, both levels built again from synthesis. It keeps release
+1.5's function, footprint, pins and pin order, and replaces release 1.5 in the
+chip. Its design and flow are commit ``2840b98``. You build and sign it off
+with ``make signoff-lp`` (or ``make signoff``), check its release bars with
+``make release-lp`` and write its hand-off views with ``make handoff-lp``.
+
+Changes
+~~~~~~~
+
+* Each column port's owed-beat count has 9 bits, since four queued groups of
+  64 rows owe a port 256 beats. Release 1.5's 8-bit count wrapped to 0 and
+  hung the lane (bench run ``owed_beats``).
+* The column ports take beats only while four result entries are free, so
+  every row whose key beats are taken leaves alignment at once and is decided
+  with the state that the specification's rule gives, however long
+  ``res_ready`` stays low. Release 1.5 decided a row held behind a full result
+  FIFO with the state of the cycle in which back-pressure let it go
+  (``held_rows``).
+* The page-statistics port reserves a skip entry at each statistics header,
+  stops at any header while none is free, and closes for one cycle after a
+  configuration header and two after a flags beat, so every beat reaches the
+  parser in the cycle after it is accepted and a decision can be taken 5
+  cycles after its last beat. Release 1.5 held beats behind those writes and
+  took headers with the skip FIFO full, so decisions came 7 cycles after their
+  beat (``page_latency``).
+* The SRAM's setup and hold checks are derated by 10% (``-cell_check``), as
+  its delays are, in both modes and at both levels (``constraints/lp``).
+* Latency counts the edges from the one that accepts the last beat to the
+  first that can take the result, as the requirement counts. The locked
+  testbench counts so, and gives 9 cycles for a row and 5 for a page.
+* The top's own RTL changed, so the top is built from synthesis on the
+  repaired partition's views, with spare islands by release 1.3's stage, in
+  release 1.1's footprint and pins. Its layout repairs to margins beyond
+  sign-off's (``constraints/lp/mrtf_top_layout.sdc``), because flat timing
+  reads the port paths up to 14 ps worse than the top's own analysis on the
+  lanes' views (run 42). The build no longer runs the ECO stages of releases
+  1.0 and 1.2 to 1.4.
+* CI builds the delivered release: its partition through placement with its
+  checks and proof, its top through placement, the sign-off command's early
+  checks on both, the bench's own cases, and coverage and mutants of both
+  configurations.
+
+.. figure:: images/mrtf_lane_lp_repair.png
+
+   Release 1.5.2's partition from run 43, with the SRAMs green, the SRAM clock
+   gates red and the spares magenta.
+
+.. figure:: images/mrtf_top_lp_repair.png
+
+   Release 1.5.2's top from run 43, with its spare islands.
+
+Defects of earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.5 keep the three RTL defects above, since their lane
+ingress, alignment, packet parser and skip queue are release 1.0's. On any of
+them a port owed 256 beats hangs the lane until a reset, a row held behind a
+full result FIFO may be decided with a later packet's state, and a page
+decision may come 7 cycles after its last statistics beat, with a statistics
+header taken while the skip FIFO is full. Their constraints derate the SRAM's
+delays but not its setup and hold checks. Their recorded latencies (8 and 4
+cycles) count one edge short of the requirement's count, by which they are 9
+and 5.
+
+Sign-off
+~~~~~~~~
+
+Run 43 is the release's run: ``make signoff-lp SIGNOFF_FLAGS=--record
+THREADS=8`` from a clean checkout of ``2840b98`` with an empty build folder,
+and ``make release-lp``'s two release bars in the same checkout. Runs 41 and
+42 came first: run 41's top left the page-statistics port's spare entry
+uncovered, which the repair had made unreachable, and run 42's top passed its
+own sign-off but read 1.2 ps short of hold in flat timing at FF, which the
+top's layout margins now cover (see their records).
+
+.. list-table:: Release 1.5.2 against release 1.5
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (run 37)
+     - Release 1.5.2 (run 43)
+   * - Partition setup, hold
+     - +19.1 / +8.5 ps
+     - +15.9 / +8.4 ps
+   * - Top setup, hold
+     - +13.2 / +3.9 ps
+     - +20.2 / +9.1 ps
+   * - Flat timing, func SS setup / FF hold
+     - +7.6 / +8.5 ps
+     - +21.8 / +8.4 ps
+   * - SRAM input paths, SS setup / FF hold
+     - not reported, 50 ps checks
+     - +173.9 / +41.9 ps, 55 ps checks
+   * - Partition power at lane 7's activity
+     - 16.84 mW
+     - 17.09 mW
+   * - Block power at the workload
+     - 141.9 mW
+     - 143.4 mW
+   * - Static drop at the workload: partition, top
+     - 0.80%, 1.05%
+     - 0.71%, 1.05%
+   * - Drop with each SRAM at least 3.37 mW: partition, top
+     - 0.81%, 1.85%
+     - 0.72%, 1.85%
+   * - Row and page latency (requirement's count)
+     - 9, 5 cycles (recorded as 8, 4)
+     - 9, 5 cycles
+   * - Mutants caught: partition, top
+     - 30 of 30, 28 of 30
+     - 30 of 30, 28 of 30
+   * - Lines and branches covered: partition, top
+     - 100%, 100%
+     - 100%, 100%
+
+Open items
+~~~~~~~~~~
+
+* The top's mutant draw leaves survivors 22 and 26, as in release 1.5 (see
+  there): 22 is caught by the SRAM clock bench and ``make lp-faults``, and 26
+  rests on a check in every RTL run of that bench.
+* Release 1.5.2's RTL is not compared with release 1.5's by the checker,
+  since the repair changes the ingress, alignment and page path on purpose.
+  Its netlists are proved against its own RTL.
+* The top's layout margins rest on run 42's gap between flat timing and the
+  top's own analysis, 14 ps at most. A later top with a different clock tree
+  can part the two by more, and flat timing is the check that says so.
+
 Release 1.5.1: every release on one commit
 ------------------------------------------
 
@@ -130,7 +268,11 @@ Release 1.5: the low-power version
 Release 1.5 is commit ``fc40a19``. It keeps release 1.4's function at the
 1.2 GHz grade and clocks each SRAM only in the cycles that read or write it.
 The partition is built anew from synthesis, and the top keeps release 1.4's
-layout. You build and sign it off with ``make signoff-lp``.
+layout. You build and sign it off with ``make signoff-lp`` on its commit.
+
+This release keeps the three RTL defects that release 1.5.2 repairs, and its
+constraints do not derate the SRAM's setup and hold checks (see `Defects of
+earlier releases`_).
 
 .. figure:: images/mrtf_lane_lp.png
    :alt: Release 1.5's partition: the whole placed layout with its eight SRAMs, the clock tree's buffers and gates outlined, the SRAM gates in red with a line to each SRAM clock pin, and the spares in magenta
@@ -425,7 +567,11 @@ Release 1.4: bits per key from 1
 Release 1.4 is commit ``895fc32``. It is release 1.3 with the
 ``bits_per_key`` field taken as written from 1 to 8 (values 1 to 3 gave 4
 before), made by a metal-only ECO with four of release 1.3's spare cells in
-the partition. You build and sign it off with ``make signoff-keybits``.
+the partition. You build and sign it off with ``make signoff-keybits`` on its commit.
+
+This release keeps the three RTL defects that release 1.5.2 repairs, and its
+constraints do not derate the SRAM's setup and hold checks (see `Defects of
+earlier releases`_).
 
 .. figure:: images/mrtf_lane_keybits.png
    :alt: Release 1.4's change in the partition: the whole placed layout with its eight SRAMs, the spares in magenta, and the change outlined in yellow below SRAM 1
@@ -741,7 +887,11 @@ Release 1.3: spare cells
 
 Release 1.3 is commit ``e7ca5b4``. It is release 1.2 with islands of spare
 cells at both levels for metal-only fixes, made by an ECO on release 1.2's
-routed layouts. You build and sign it off with ``make signoff-spare``.
+routed layouts. You build and sign it off with ``make signoff-spare`` on its commit.
+
+This release keeps the three RTL defects that release 1.5.2 repairs, and its
+constraints do not derate the SRAM's setup and hold checks (see `Defects of
+earlier releases`_).
 
 .. figure:: images/mrtf_lane_spare.png
    :alt: Release 1.3's spare islands in the partition: the whole placed layout with its eight SRAMs, the pin strips hatched and the 27 islands outlined and numbered
@@ -990,7 +1140,11 @@ Release 1.2: the STRING8 key type
 
 Release 1.2 is commit ``ebfb57e``. It is the 1.2 GHz grade with the
 ``STRING8`` key type (code 14), made by an ECO on release 1.1's routed
-layouts. You build and sign it off with ``make signoff-str8``.
+layouts. You build and sign it off with ``make signoff-str8`` on its commit.
+
+This release keeps the three RTL defects that release 1.5.2 repairs, and its
+constraints do not derate the SRAM's setup and hold checks (see `Defects of
+earlier releases`_).
 
 Changes
 ~~~~~~~
@@ -1207,7 +1361,11 @@ Release 1.1: the 1.2 GHz grade
 
 Release 1.1 is commit ``e753f2f``. It is the 1.2 GHz grade (833.3 ps, for
 LPDDR5X-9600), built on the updated kit from synthesis on. You build and sign
-it off with ``make signoff-1200``.
+it off with ``make signoff-1200`` on its commit.
+
+This release keeps the three RTL defects that release 1.5.2 repairs, and its
+constraints do not derate the SRAM's setup and hold checks (see `Defects of
+earlier releases`_).
 
 Changes
 ~~~~~~~
@@ -1345,7 +1503,11 @@ Release 1.0: the 1.066 GHz grade
 
 Release 1.0 is commit ``1b473e7``. It is the 1.066 GHz grade (937.5 ps, for
 LPDDR5X-8533), built on the installed kit and moved to the updated kit by an
-ECO. You build and sign it off with ``make signoff-1066``.
+ECO. You build and sign it off with ``make signoff-1066`` on its commit.
+
+This release keeps the three RTL defects that release 1.5.2 repairs, and its
+constraints do not derate the SRAM's setup and hold checks (see `Defects of
+earlier releases`_).
 
 Design
 ~~~~~~
@@ -1547,6 +1709,8 @@ release 1.4's. Run 23 shared the machine with run 24 for its last 45
 minutes, and its release bars with runs 24 and 25 and a CI run. Run 29 shared
 it only with the writing of the README. ``make signoff`` runs all six targets
 in turn (about six and a half hours), so you can plan one target or several.
+From release 1.5.2 on, ``make signoff`` is the delivered release's target
+alone, and the earlier targets run on their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -1579,6 +1743,10 @@ in turn (about six and a half hours), so you can plan one target or several.
      - 1.5
      - 77 minutes
      - 28
+   * - ``make signoff-lp``
+     - 1.5.2
+     - 105 minutes, beside CI and its own release bars
+     - 43
    * - ``make release-str8``, ``make release-spare``, ``make release-keybits``
      - 1.2, 1.3, 1.4
      - 39 minutes, 29 minutes, 37 minutes

@@ -381,3 +381,33 @@ named in its record.
      - 0 judged at every level
      - as run 25
      - `release 1.1 on 1.5.1 <040-release-1.1-on-1.5.1.rst>`_
+   * - 41
+     - both
+     - the bench's own cases on release 1.5 (54c2eb0, 0 of 3), then release 1.5.2's make signoff-lp on 2f6ba02; the port's spare entry found unreachable
+     - +15.9 (partition), +9.8 (top) (sign-off, SS)
+     - 0
+     - +8.4, +9.4 (FF)
+     - 0
+     - 0 judged at every level
+     - 3,575 (partition), 2,002 (top)
+     - `repair first run <041-repair-first-run.rst>`_
+   * - 42
+     - both
+     - release 1.5.2's make signoff-lp on a7ea8ac: both levels PASS, flat timing 1.2 ps short of hold at FF
+     - +15.9 (partition), +3.2 (top) (sign-off, SS)
+     - 0
+     - +8.4, +8.8 (FF); flat -1.2
+     - 0
+     - 0 judged at every level
+     - 3,575 (partition), 2,081 (top)
+     - `repair flat hold <042-repair-flat-hold.rst>`_
+   * - 43
+     - both
+     - release 1.5.2's make signoff-lp, release bars and hand-off from a clean checkout of 2840b98
+     - +15.9 (partition), +20.2 (top) (sign-off, SS)
+     - 0
+     - +8.4, +9.1 (FF); flat +8.4
+     - 0
+     - 0 judged at every level
+     - 3,575 (partition), 2,197 (top)
+     - `release 1.5.2 <043-release-1.5.2.rst>`_

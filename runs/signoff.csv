@@ -75,20 +75,20 @@ mrtf_lane_lp,bench_cycles,1925
 mrtf_lane_lp,bench_lane_rows_per_cycle,1
 mrtf_lane_lp,bench_load_group0_rows_per_cycle,0.797
 mrtf_lane_lp,bench_load_rows_per_cycle,0.984
-mrtf_lane_lp,bench_page_latency_cycles,4
-mrtf_lane_lp,bench_row_latency_cycles,8
-mrtf_lane_lp,cell_area_um2,3567.06
+mrtf_lane_lp,bench_page_latency_cycles,5
+mrtf_lane_lp,bench_row_latency_cycles,9
+mrtf_lane_lp,cell_area_um2,3574.71
 mrtf_lane_lp,core_area_um2,11734.9
 mrtf_lane_lp,die_area_um2,11736.6
 mrtf_lane_lp,excepted_endpoints,0
 mrtf_lane_lp,exceptions,2
-mrtf_lane_lp,hold_slack_ns,0.008478
+mrtf_lane_lp,hold_slack_ns,0.008356
 mrtf_lane_lp,period_ns,0.8333
-mrtf_lane_lp,power_mw,16.8442
-mrtf_lane_lp,setup_slack_ns,0.01905
-mrtf_lane_lp,synth_cells,19804
-mrtf_lane_lp,timed_endpoints,19914
-mrtf_lane_lp,wire_length_um,196352
+mrtf_lane_lp,power_mw,17.0917
+mrtf_lane_lp,setup_slack_ns,0.015884
+mrtf_lane_lp,synth_cells,19943
+mrtf_lane_lp,timed_endpoints,19946
+mrtf_lane_lp,wire_length_um,192383
 mrtf_lane_spare,bench_cycles,1925
 mrtf_lane_spare,bench_lane_rows_per_cycle,1
 mrtf_lane_spare,bench_load_group0_rows_per_cycle,0.797
@@ -205,21 +205,21 @@ mrtf_top_lp,bench_cycles,1925
 mrtf_top_lp,bench_lane_rows_per_cycle,1
 mrtf_top_lp,bench_load_group0_rows_per_cycle,0.797
 mrtf_top_lp,bench_load_rows_per_cycle,0.984
-mrtf_top_lp,bench_page_latency_cycles,4
-mrtf_top_lp,bench_row_latency_cycles,8
-mrtf_top_lp,cell_area_um2,2216.8
+mrtf_top_lp,bench_page_latency_cycles,5
+mrtf_top_lp,bench_row_latency_cycles,9
+mrtf_top_lp,cell_area_um2,2197.4
 mrtf_top_lp,core_area_um2,144189
 mrtf_top_lp,die_area_um2,144342
 mrtf_top_lp,excepted_endpoints,4
 mrtf_top_lp,exceptions,8
-mrtf_top_lp,hold_slack_ns,0.003912
+mrtf_top_lp,hold_slack_ns,0.009142
 mrtf_top_lp,max_delays_ns,0.5
 mrtf_top_lp,period_ns,0.8333
-mrtf_top_lp,power_mw,141.852
-mrtf_top_lp,setup_slack_ns,0.013154
-mrtf_top_lp,synth_cells,5960
-mrtf_top_lp,timed_endpoints,14860
-mrtf_top_lp,wire_length_um,376994
+mrtf_top_lp,power_mw,143.422
+mrtf_top_lp,setup_slack_ns,0.020209
+mrtf_top_lp,synth_cells,5723
+mrtf_top_lp,timed_endpoints,14620
+mrtf_top_lp,wire_length_um,371289
 mrtf_top_spare,bench_cycles,1925
 mrtf_top_spare,bench_lane_rows_per_cycle,1
 mrtf_top_spare,bench_load_group0_rows_per_cycle,0.797
