@@ -96,6 +96,10 @@ VIEWS_LANE   = LANE_VIEW_DIR=$(LANE_BUILD)/views $(PNR_BACK) flow/lane_views.tcl
 VIEW_LANE_ROUTED = QT_QPA_PLATFORM=offscreen LANE_PICTURE=doc/images/$(CONFIG_LANE).png $(PNR_ENV) \
                $(VIEWER) -no_splash -exit flow/lane_final_picture.tcl
 
+# elaboration of mrtf_top with its partition, for the lane-count check (scripts/six_lanes.sh sets ELAB_MODEL
+# and ELAB_CELLS, the SRAM's and the cells' models, which are read as trusted, and ELAB_FILES)
+ELABORATE    = $(SYNTH) lint --threads $(THREADS) --top mrtf_top --ours $$ELAB_MODEL --ours $$ELAB_CELLS $$ELAB_FILES
+
 # sign-off of the partition
 SIGNOFF      = signoff
 SIGNOFF_LANE = $(SIGNOFF) run -j $(THREADS) signoff/$(CONFIG_LANE).toml --out build/signoff/$(CONFIG_LANE)
