@@ -244,3 +244,8 @@ lp-sram-paths-selftest:
 		echo "sram paths self-test: FAIL, the 300 ps clock passed"; exit 1; fi
 	grep -q '^sram paths SS: FAIL .* setup slack -' $(LP_ROOT)/sram_paths_selftest/run.log
 	@echo "sram paths self-test: PASS, the 300 ps clock failed on setup"
+
+# release 1.5.2 and release 1.6 at six lanes and at eight: the generated top, the patched copies, elaboration
+.PHONY: lp-six-lanes
+lp-six-lanes:
+	ELABORATE='$(ELABORATE)' scripts/six_lanes.sh $(LP_ROOT)/six_lanes

@@ -81,12 +81,14 @@ step keybits_bench make keybits-bench
 step keybits_faults make keybits-faults
 
 # release 1.5, the delivered release: its configurations' lock, design, bench, coverage and mutants, the
-# drop configurations read, the bench's own cases, the SRAM clock bench on the RTL and the faults of the change
+# drop configurations read, the bench's own cases, the build at six lanes, the SRAM clock bench on the RTL and
+# the faults of the change
 step lp_design bash -c 'make lp-src && signoff run signoff/mrtf_lane_lp.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff_lane_lp \
     && signoff run signoff/mrtf_top_lp.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_lp \
     && for name in mrtf_lane_lp_drop mrtf_top_lp_drop mrtf_lane_lp_base mrtf_top_lp_base; do signoff validate signoff/$name.toml || exit 1; done'
 step lp_repair_cases make lp-repair-cases
+step lp_six_lanes make lp-six-lanes
 step lp_clock_bench make lp-clock-bench-rtl
 step lp_faults make lp-faults
 

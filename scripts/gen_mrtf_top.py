@@ -3,7 +3,9 @@
 
 Verilog cannot make a port depend on a parameter, and the lane ports carry
 the lane number in their names, so the top level is written by this script
-for the chosen LANES (6 or 8) and committed with it.
+for the chosen LANES (6 or 8) and committed with it. No release's patch
+changes it, so every release builds on it at either count (make
+lp-six-lanes builds and elaborates release 1.5.2 and release 1.6 at both).
 """
 
 import argparse

@@ -98,15 +98,6 @@
          .row_nulls        (row_nulls),
 --- a/rtl/top_pstat.v
 +++ b/rtl/top_pstat.v
-@@ -21,7 +21,7 @@
-     output wire        valid_clear,
-     output wire        valid_set,
- 
--    input  wire        credit_available,
-+    input  wire        credit_room,
-     output wire        credit_take,
- 
-     output reg         stat_clear,
 @@ -54,38 +54,71 @@
  
      localparam [3:0] KEY_RAW = 4'd15;
@@ -201,7 +192,7 @@
              ready <= 1'b0;
          end else begin
 -            ready <= ~spare_valid_next;
-+            ready <= (quiet_next == 2'd0) & (in_packet_next | credit_room);
++            ready <= (quiet_next == 2'd0) & (in_packet_next | credit_available);
          end
      end
  
@@ -228,15 +219,6 @@
      always @(posedge clk) begin
 --- a/rtl/top_prune.v
 +++ b/rtl/top_prune.v
-@@ -26,7 +26,7 @@
-     input  wire [3:0]   summary_has_value,
-     input  wire [3:0]   summary_has_null,
- 
--    output wire         credit_available,
-+    output wire         credit_room,
-     input  wire         credit_take,
- 
-     output wire         skip_valid,
 @@ -190,9 +190,9 @@
  
      // Queue the decisions
@@ -258,7 +240,7 @@
      wire queue_push = decide & ~(direct & out_free);
  
      always @(posedge clk) begin
-@@ -239,12 +240,12 @@
+@@ -239,12 +240,14 @@
              credit_return <= 1'b0;
          end else begin
              queue_count <= queue_left + {1'b0, queue_push};
@@ -269,36 +251,9 @@
      end
  
 -    assign credit_available = credits != 3'd0;
-+    assign credit_room = credits_next != 3'd0;
++    // A credit is available to a header accepted in the next cycle when one
++    // is left after this cycle's take and return.
++    assign credit_available = credits_next != 3'd0;
      assign skip_valid = out_valid;
      assign skip_page = out_page;
  
---- a/rtl/mrtf_top.v
-+++ b/rtl/mrtf_top.v
-@@ -264,7 +264,7 @@
-     wire         keys_null_aware;
-     wire         valid_clear;
-     wire         valid_set;
--    wire         credit_available;
-+    wire         credit_room;
-     wire         credit_take;
-     wire         stat_clear;
-     wire         stat_min;
-@@ -321,7 +321,7 @@
-         .keys_null_aware   (keys_null_aware),
-         .valid_clear       (valid_clear),
-         .valid_set         (valid_set),
--        .credit_available  (credit_available),
-+        .credit_room       (credit_room),
-         .credit_take       (credit_take),
-         .stat_clear        (stat_clear),
-         .stat_min          (stat_min),
-@@ -421,7 +421,7 @@
-         .summary_max       (summary_max),
-         .summary_has_value (summary_has_value),
-         .summary_has_null  (summary_has_null),
--        .credit_available  (credit_available),
-+        .credit_room       (credit_room),
-         .credit_take       (credit_take),
-         .skip_valid        (skip_valid),
-         .skip_page         (skip_page),
