@@ -843,8 +843,8 @@ runs unchanged. Three things behave differently at the ports:
 * The page-statistics port stops at every packet header, not only a
   statistics header, while the skip FIFO has no free entry, and it drops
   ``pstat_ready`` for one cycle after a configuration header and two after each
-  flags beat. A sender that holds ``skip_ready`` low can therefore hold up a
-  configuration packet until a decision is taken.
+  flags beat. A scan cluster that holds ``skip_ready`` low can therefore hold
+  up a configuration packet until it takes a decision.
 * A column port can be owed 256 beats (four queued groups of 64 rows), where
   release 1.5 hung.
 

@@ -254,7 +254,7 @@ Key settings (``KEYS``)
      - used key positions less one (0 for one position, 3 for four)
    * - 5:2
      - ``bits_per_key``
-     - ``k``. Release 1.4 takes 1 to 8 as written and 0 as 4. Releases
+     - ``k``. Release 1.4 and later take 1 to 8 as written and 0 as 4. Releases
        1.0 to 1.3 take every value below 4 as 4. Every release takes values
        above 8 as 8.
    * - 6
