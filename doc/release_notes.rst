@@ -67,7 +67,7 @@ Release 1.5.2: the repair of release 1.5
 Release 1.5.2 is release 1.5 with three defects of its RTL mended and its
 SRAM checks derated, both levels built again from synthesis. It keeps release
 1.5's function, footprint, pins and pin order, and replaces release 1.5 in the
-chip. Its design and flow are commit ``2840b98``. You build and sign it off
+chip. Its design and flow are commit ``e8d2fae``. You build and sign it off
 with ``make signoff-lp`` (or ``make signoff``), check its release bars with
 ``make release-lp`` and write its hand-off views with ``make handoff-lp``.
 
@@ -106,6 +106,10 @@ Changes
   checks and proof, its top through placement, the sign-off command's early
   checks on both, the bench's own cases, and coverage and mutants of both
   configurations.
+* It builds at six lanes as at eight: no patch changes the top that
+  ``scripts/gen_mrtf_top.py`` writes, and ``make lp-six-lanes`` (in CI) makes
+  the patched copies of releases 1.5.2 and 1.6 at both counts and elaborates
+  each top.
 
 .. figure:: images/mrtf_lane_lp_repair.png
 
@@ -132,9 +136,10 @@ and 5.
 Sign-off
 ~~~~~~~~
 
-Run 43 is the release's run: ``make signoff-lp SIGNOFF_FLAGS=--record
-THREADS=8`` from a clean checkout of ``2840b98`` with an empty build folder,
-and ``make release-lp``'s two release bars in the same checkout. Runs 41 and
+Run 44 is the release's run: ``make signoff-lp SIGNOFF_FLAGS=--record
+THREADS=8`` from a clean checkout of ``08c8fd2`` with an empty build folder,
+and ``make release-lp``'s two release bars and ``make handoff-lp`` in the same
+checkout. Its layouts and figures are run 43's byte for byte. Runs 41 and
 42 came first: run 41's top left the page-statistics port's spare entry
 uncovered, which the repair had made unreachable, and run 42's top passed its
 own sign-off but read 1.2 ps short of hold in flat timing at FF, which the
@@ -145,7 +150,7 @@ top's layout margins now cover (see their records).
 
    * - Figure
      - Release 1.5 (run 37)
-     - Release 1.5.2 (run 43)
+     - Release 1.5.2 (run 44)
    * - Partition setup, hold
      - +19.1 / +8.5 ps
      - +15.9 / +8.4 ps

@@ -411,3 +411,13 @@ named in its record.
      - 0 judged at every level
      - 3,575 (partition), 2,197 (top)
      - `release 1.5.2 <043-release-1.5.2.rst>`_
+   * - 44
+     - both
+     - release 1.5.2's make signoff-lp, release bars and hand-off from a clean checkout of 08c8fd2 (repair patch without the top's rename; layouts run 43's byte for byte)
+     - +15.9 (partition), +20.2 (top) (sign-off, SS)
+     - 0
+     - +8.4, +9.1 (FF); flat +8.4
+     - 0
+     - 0 judged at every level
+     - 3,575 (partition), 2,197 (top)
+     - `release 1.5.2 at six lanes <044-release-1.5.2-six-lanes.rst>`_

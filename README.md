@@ -10,9 +10,10 @@ the top `mrtf_top`, and every release keeps the same footprint and pins.
 
 The delivered release is 1.5.2: release 1.5, the low-power version at 1.2
 GHz, with three defects of its RTL repaired and its SRAM checks derated, both
-levels built from synthesis. Its design and flow are commit `2840b98`, its
+levels built from synthesis. Its design and flow are commit `e8d2fae`, its
 target is `make signoff-lp` (or `make signoff`), and every figure below is
-from [run 43](runs/043-release-1.5.2.rst) on that commit.
+from [run 44](runs/044-release-1.5.2-six-lanes.rst), a clean checkout of
+commit `08c8fd2`.
 
 - Release 1.6, the wide-memory version with two 256x256 SRAMs a lane, carries the repair in its RTL and is not signed off.
 - Release 1.5.2 repairs the lane's owed-beat count, the admission of rows against the result FIFO and the page path's latency, and derates the SRAM's checks.
@@ -29,15 +30,16 @@ Releases 1.0 to 1.5 keep the three RTL defects that release 1.5.2 repairs
 
 ![Release 1.5.2's partition: the placed layout with its eight SRAMs, the SRAM clock gates in red and the spares in magenta](doc/images/mrtf_lane_lp_repair_small.png)
 
-*Release 1.5.2's partition from run 43 (commit `2840b98`), reduced by `make
+*Release 1.5.2's partition from run 43 (commit `2840b98`; run 44's is byte
+for byte the same), reduced by `make
 small-picture`, with the SRAMs green, the SRAM clock gates red and the spares
 magenta. The full pictures of both levels are in the release notes.*
 
 ## Release 1.5.2 against its targets
 
 Setup slack is read at SS and hold slack at FF, with 5% on-chip variation, in
-both modes. Every figure is from [run 43](runs/043-release-1.5.2.rst), a clean
-checkout of commit `2840b98`.
+both modes. Every figure is from [run 44](runs/044-release-1.5.2-six-lanes.rst),
+a clean checkout of commit `08c8fd2`.
 
 | Target | Limit, partition / top | Partition (`mrtf_lane_lp`) | Top (`mrtf_top_lp`) |
 |---|---|---|---|
@@ -70,7 +72,7 @@ delivered release's target is kept up and run in CI.
 
 | Release | Commit | What it is | Target | Partition | Top | Runs |
 |---|---|---|---|---|---|---|
-| 1.5.2 | `2840b98` | repair of release 1.5, both levels from synthesis | `make signoff-lp` | PASS | PASS | [41](runs/041-repair-first-run.rst), [42](runs/042-repair-flat-hold.rst), [43](runs/043-release-1.5.2.rst) |
+| 1.5.2 | `e8d2fae` | repair of release 1.5, both levels from synthesis | `make signoff-lp` | PASS | PASS | [41](runs/041-repair-first-run.rst), [42](runs/042-repair-flat-hold.rst), [43](runs/043-release-1.5.2.rst), [44](runs/044-release-1.5.2-six-lanes.rst) |
 | 1.5.1 | `9825ffb` | every release signed off again on one commit | each release's | | | [36](runs/036-release-1.3-on-1.5.1.rst) to [40](runs/040-release-1.1-on-1.5.1.rst) |
 | 1.5 | `fc40a19` | low-power version, gated SRAM clocks | `make signoff-lp` | PASS | PASS | [29](runs/029-low-power.rst), [37](runs/037-release-1.5-on-1.5.1.rst) |
 | 1.4 | `895fc32` | bits per key from 1, metal-only ECO | `make signoff-keybits` | PASS | PASS | [23](runs/023-bits-per-key.rst), [38](runs/038-release-1.4-on-1.5.1.rst) |
@@ -87,10 +89,13 @@ runs 24 and 26, on release 1.4's commit.
 
 Closed:
 
-- Release 1.5.2 is signed off at both levels from one clean run (run 43):
+- Release 1.5.2 is signed off at both levels from one clean run (run 44):
   `SIGNOFF PASS`, flat timing, and every own check, 28 of 28 steps; its
-  release bars pass. CI passed on its commit (37 of 37 steps, 30 minutes,
-  empty home folder).
+  release bars pass and its hand-off views are written. CI passed on commit
+  `08c8fd2` (38 of 38 steps, 34 minutes, empty home folder).
+- Release 1.5.2 and release 1.6 build at six lanes as at eight: no patch
+  changes the top that `scripts/gen_mrtf_top.py` writes, and
+  `make lp-six-lanes` (in CI) makes and elaborates both lane counts.
 - The three RTL defects of release 1.5 are repaired, each with a bench run
   that fails on release 1.5 and passes now (`make lp-repair-cases`,
   [tests/repair](tests/repair/README.rst)); the SRAM's checks are derated and
@@ -147,6 +152,7 @@ cache folder.
 | `make release-lp`, `make release` | the delivered release's release bars at both levels, once its figures are recorded |
 | `make handoff-lp` | the delivered release's hand-off views of both levels with their spare tables |
 | `make lp-repair-cases`, `make lp-sram-paths` | the bench's own cases of the three repaired defects; the SRAM input paths of the partition's whole run, with its self-test `make lp-sram-paths-selftest` |
+| `make lp-six-lanes` | the patched copies of releases 1.5.2 and 1.6 with the top written at six and at eight lanes, each top elaborated |
 | `make lp-picture`, `make lp-top-picture`, `make small-picture` | the pictures of both levels, and the reduced partition picture at the top of this README |
 | `make handoff` | the hand-off views of every release, as each release's commit writes them |
 | `make signoff-1066`, `make signoff-1200`, `make signoff-str8`, `make signoff-spare`, `make signoff-keybits` | releases 1.0 to 1.4, each on its own commit: release 1.0 before and after the kit update ECO, the 1.2 GHz grade, the STRING8 ECO, the spare stage and the keybits stage, each with its sign-off runs and own checks |
